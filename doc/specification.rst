@@ -1,0 +1,504 @@
+Minelauva-MRT specification
+===========================
+
+Minelauva-MRT rebuilds the samples of JPEG XL modular-mode groups for the
+image decoder SoC. It sits between the entropy decoder, which abuts its
+north edge, and the inverse-transform block on its south edge. Eight
+identical tiles each rebuild one group of up to 256 columns at a time, in
+raster order, with signed 16-bit samples. For every sample a tile forms the
+sixteen context properties, walks the meta-adaptive tree to a leaf, sends
+the leaf's context to the decoder, takes back the residual and adds it,
+scaled and offset, to the leaf's predictor. The top holds each tile's two
+SRAMs, the feeders that stream them and an AHB-Lite slave through which
+software loads trees and group headers.
+
+The kit is ASAP7. ``core_clk`` runs at 900 MHz at the SS corner (0.63 V,
+100 C) and ``fab_clk`` at 400 MHz. The ports, registers and word formats
+are given in the interface specification, which this document does not
+repeat.
+
+Levels, clocks and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Name
+     - Description
+   * - ``mrt_tile``
+     - Hardened partition, eight copies, placed as mirrored pairs.
+   * - ``mrt_top``
+     - The block handed to the SoC, with the tiles as macros.
+   * - ``core_clk``
+     - 1.111 ns, setup uncertainty 30 ps, hold uncertainty 8 ps, at both levels.
+   * - ``fab_clk``
+     - 2.5 ns, asynchronous to ``core_clk``, setup uncertainty 75 ps, top only.
+   * - mode ``func``
+     - Functional. ``scan_en`` and ``scan_mode`` are low.
+   * - mode ``shift``
+     - Scan shift. Every clock at 10 ns, ``scan_en`` high.
+
+A group
+-------
+
+Software writes the tree into the tile's node SRAM, writes the group
+header (size, channel, stream and weighted-predictor parameters) and sets
+``START``. The tile loads the root word into a register, then rebuilds the
+samples of the group row by row. Row 0 needs no memory, because its upper
+neighbours follow the edge rules. For rows 1 and later the row feeder
+streams one column word for each column out of the row SRAM. The word of
+column ``c`` holds the samples ``(c, y-1)`` and ``(c, y-2)`` and the five
+weighted-predictor errors of ``(c, y-1)``. As the row advances, the tile
+writes each column's new word back, and the feeder stores it in place for
+the next row. The group ends when its last sample has been accepted on the
+sample lane. ``DONE`` is then set in the tile's status.
+
+The recurrence
+--------------
+
+Each sample needs the one before it. The residual of sample ``x-1`` gives
+its value, which feeds the properties of sample ``x``, its tree walk, its
+context and so the next residual. Only the weighted predictor's blend runs
+beside the walk. The schedule counts rising edges of ``core_clk`` from the
+one that captures the residual in the tile, for a tree of depth ``d`` (the
+number of decisions on the path from the root to the leaf).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Step
+   * - 0
+     - Residual captured at the tile's north edge.
+   * - 2
+     - Sample registered: product, offset and prediction added, reduced to
+       16 bits, range checked.
+   * - 3
+     - The sample's five errors registered. W and its true error are visible.
+   * - 5
+     - Sixteen properties of the next sample registered. This is the
+       five-cycle limit from residual to readable sample.
+   * - 4k + 2
+     - Index of the level-k node registered at the east edge. Level 1 is
+       the root's decision, made on the root word held in a register.
+   * - 4k + 3
+     - The node SRAM takes the index.
+   * - 4k + 4
+     - Node word registered in the tile. The compare runs in the next
+       cycle, and the cycle after it is margin for the boundary wires and
+       the clock skew between the tile and the SRAM.
+   * - 4d + 4
+     - Leaf word registered: context, predictor, offset and multiplier.
+   * - 4d + 6
+     - ``ctx_valid`` registered at the north edge.
+   * - 4d + 7
+     - Context handshake with the decoder.
+   * - 4d + 9
+     - Next residual captured, two edges after the handshake.
+
+A depth-4 tree therefore gives one sample every 25 cycles, against the 28
+that the requirements allow, and each further level adds four cycles
+against the four allowed. A tree whose root is a leaf takes no longer than
+a depth-1 tree. Across eight tiles at 900 MHz, 28 cycles give about 257
+Msamples/s. The sample interval is held in steady state within a row and
+across rows of a 256-wide group. At the row turn of a narrow group the tile
+may wait for a written-back word, as described under "Narrow groups".
+
+Arithmetic
+----------
+
+All arithmetic follows the integer definitions of ISO/IEC 18181-1
+(JPEG XL image coding system, Part 1: core coding system), in its
+sections on the modular sub-bitstream: the neighbourhood and edge rules,
+the context properties, the meta-adaptive tree, the predictors and the
+self-correcting (weighted) predictor. This section gives each definition in
+the form that the hardware and the reference model compute. Division ``/``
+truncates toward zero, ``>>`` is an arithmetic shift, and values are exact
+integers unless a width is given.
+
+Neighbours
+~~~~~~~~~~
+
+For sample ``(x, y)`` of a group of width ``w``, with ``I`` the samples
+already rebuilt:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Name
+     - Value
+   * - W
+     - ``I(x-1, y)`` if ``x > 0``, else ``I(x, y-1)`` if ``y > 0``, else 0
+   * - N
+     - ``I(x, y-1)`` if ``y > 0``, else W
+   * - NW
+     - ``I(x-1, y-1)`` if ``x > 0`` and ``y > 0``, else W
+   * - NE
+     - ``I(x+1, y-1)`` if ``x+1 < w`` and ``y > 0``, else N
+   * - WW
+     - ``I(x-2, y)`` if ``x > 1``, else W
+   * - NN
+     - ``I(x, y-2)`` if ``y > 1``, else N
+   * - NEE
+     - ``I(x+2, y-1)`` if ``x+2 < w`` and ``y > 0``, else NE
+
+Properties
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Number
+     - Value
+     - Range
+   * - 0
+     - channel (``CHANNEL``)
+     - 0 to 65535
+   * - 1
+     - stream (``STREAM``)
+     - 0 to 2^20 - 1
+   * - 2
+     - y
+     - 0 to 255
+   * - 3
+     - x
+     - 0 to 255
+   * - 4
+     - abs(N)
+     - 0 to 32768
+   * - 5
+     - abs(W)
+     - 0 to 32768
+   * - 6
+     - N
+     - 16 bits signed
+   * - 7
+     - W
+     - 16 bits signed
+   * - 8
+     - W - P9', where P9' is property 9 of sample ``(x-1, y)``, and 0 at ``x = 0``
+     - -131070 to 131070
+   * - 9
+     - W + N - NW
+     - -98303 to 98302
+   * - 10
+     - W - NW
+     - 17 bits signed
+   * - 11
+     - NW - N
+     - 17 bits signed
+   * - 12
+     - N - NE
+     - 17 bits signed
+   * - 13
+     - N - NN
+     - 17 bits signed
+   * - 14
+     - W - WW
+     - 17 bits signed
+   * - 15
+     - the weighted predictor's largest true error (below)
+     - 24 bits signed
+
+Tree walk
+~~~~~~~~~
+
+The walk starts at node 0. At a decision node with property ``p`` and split
+value ``s`` it goes to the left child if property ``p`` is greater than
+``s``, else to the right child, which is the node after the left child.
+Every property is compared with the 32-bit split value exactly. At a leaf
+it takes the context, the predictor ``k``, the multiplier ``m`` and the
+offset ``o``. Software must load a tree without cycles; a walk that never
+reaches a leaf holds the tile busy until a core reset.
+
+Predictors
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - k
+     - Prediction
+   * - 0
+     - 0
+   * - 1
+     - W
+   * - 2
+     - N
+   * - 3
+     - (W + N) / 2
+   * - 4
+     - Select: with ``g = W + N - NW``, W if ``abs(g - W) < abs(g - N)``, else N
+   * - 5
+     - Clamped gradient: ``W + N - NW`` clamped to ``[min(W, N), max(W, N)]``
+   * - 6
+     - The weighted predictor (below)
+   * - 7
+     - NE
+   * - 8
+     - NW
+   * - 9
+     - WW
+   * - 10
+     - (W + NW) / 2
+   * - 11
+     - (N + NW) / 2
+   * - 12
+     - (N + NE) / 2
+   * - 13
+     - (6N - 2NN + 7W + WW + NEE + 3NE + 8) / 16
+   * - 14, 15
+     - 0 (not produced by a conforming encoder)
+
+Reconstruction
+~~~~~~~~~~~~~~
+
+The residual symbol ``v`` (32 bits, unsigned) is unpacked to
+``r = v >> 1`` when ``v`` is even and ``r = -((v + 1) >> 1)`` when it is
+odd. The exact value is ``r * m + o + prediction``. The sample is that value
+reduced to its low 16 bits, read as signed. If the exact value lies outside
+``[-32768, 32767]``, the tile sets ``RANGE_ERROR`` and carries on with the
+reduced sample.
+
+Weighted predictor
+~~~~~~~~~~~~~~~~~~
+
+The weighted predictor works in eighths of a sample: ``N3 = 8N`` and so on
+for W, NE, NW and NN. It keeps, for every sample, four sub-predictor errors
+``e0`` to ``e3`` (unsigned) and a true error ``t`` (signed, in eighths).
+Errors of samples above the group (``y < 0``) are zero, and so are the
+errors of W and WW where ``x < 1`` and ``x < 2``.
+
+Error sums. For each sub-predictor ``i``:
+
+.. code-block:: text
+
+   sum_i = eN_i + eW_i + eNW'_i + eWW'_i + eNE'_i
+
+where ``eN_i`` is the error of ``(x, y-1)`` and ``eW_i`` that of
+``(x-1, y)``. At ``x = 0`` the NW term is ``eN_i`` and no WW or W error
+enters (``eNW'_i + eWW'_i = eN_i``); at ``x = 1`` the NW term is the error
+of ``(0, y-1)`` with no WW error; at ``x = w-1`` the NE term is
+``eN_i + eW_i``. Elsewhere ``eNW'_i`` is the error of ``(x-1, y-1)``,
+``eWW'_i`` that of ``(x-2, y)`` and ``eNE'_i`` that of ``(x+1, y-1)``. In
+row 0 every term from row ``-1`` is zero.
+
+Weights. With ``L(n)`` the 24-bit table ``L(n) = 2^24 / (n + 1)`` for
+``n = 0 .. 63``, and ``s = max(0, floor(log2(sum_i + 1)) - 5)``:
+
+.. code-block:: text
+
+   weight_i = 4 + ((w_i * L(sum_i >> s)) >> s)
+
+True errors of the neighbours, in eighths: ``tW`` (0 at ``x = 0``), ``tN``,
+``tNW`` (``tN`` at ``x = 0``) and ``tNE`` (``tN`` at ``x = w-1``), all zero
+in row 0.
+
+Sub-predictions:
+
+.. code-block:: text
+
+   q0 = W3 + NE3 - N3
+   q1 = N3 - (((tW + tN + tNE) * p1) >> 5)
+   q2 = W3 - (((tW + tN + tNW) * p2) >> 5)
+   q3 = N3 - ((tNW * p3a + tN * p3b + tNE * p3c
+               + (NN3 - N3) * p3d + (NW3 - W3) * p3e) >> 5)
+
+Blend. With ``g = floor(log2(weight_0 + ... + weight_3))`` and each
+``v_i = weight_i >> (g - 4)``, ``V = v_0 + ... + v_3``:
+
+.. code-block:: text
+
+   pred3 = ((V >> 1) - 1 + q0*v0 + q1*v1 + q2*v2 + q3*v3) * L(V - 1) >> 24
+
+If ``((tN xor tW) or (tN xor tNW)) > 0`` as signed integers, ``pred3`` is
+used as it is. Otherwise it is clamped to ``[min(W3, NE3, N3), max(W3,
+NE3, N3)]``. The prediction is ``(pred3 + 3) >> 3``.
+
+Property 15 is the first of ``tW``, ``tN``, ``tNW``, ``tNE``, in that order,
+with the largest absolute value.
+
+Error update. Once the sample ``s`` is known, with ``S3 = 8s``:
+
+.. code-block:: text
+
+   e_i = (abs(q_i - S3) + 3) >> 3     for i = 0 .. 3
+   t   = pred3 - S3                   (pred3 after any clamp)
+
+Field widths
+------------
+
+The column word gives the errors 96 bits: 18 bits, unsigned, for each
+``e_i`` and 24 bits, signed, for ``t``. Every error is checked against its
+field when it is formed. If it does not fit, its low bits are kept (read
+as signed for ``t``), ``RANGE_ERROR`` is set and the group carries on, so
+that the decoder's lane and the sample lane stay in step. Every later use,
+in the same row or the next, sees the kept value, and the reference model
+does the same. Software decodes a group with ``RANGE_ERROR`` again in
+software.
+
+The widths are chosen as follows. A sample in eighths lies in
+``[-2^18, 2^18 - 8]``. Sub-prediction 0 is a sum of three of them, so
+``abs(q0 - S3) < 2^20`` and ``e0 <= 2^17``, which needs 18 bits. Where the
+clamp acts, ``pred3`` lies between two samples and ``abs(t) < 2^19``, which
+needs 20 bits. Where the clamp is skipped (``tN``, ``tW`` and ``tNW`` share
+a sign, zero counting as positive, and are not all equal), ``pred3`` is a
+blend of ``q1`` to ``q3``, which grow with the true errors of the row above
+by up to ``3 * 31 / 32`` per row. No fixed width bounds them. With ``p1`` to ``p3d`` at 31, ``p3e`` at 0,
+weights ``0, 0, 0, 15`` and rows alternating between -32768 and 32767, the
+true error needs 23 bits after two rows and keeps growing. The test case
+``wp_overflow`` drives the tile into this state.
+The widths therefore hold every error of ordinary content (``e_i`` up to
+2^18 - 1 is a miss of 262,143 samples, ``t`` up to 2^23 eighths one of
+2^20 samples), and the check catches the rest. Four 18-bit fields and one
+24-bit field fill the 96 bits exactly.
+
+Given inputs that fit their fields, the datapath widths below keep every
+step exact, so that the only loss is the checked one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Value
+     - Width
+   * - ``tW + tN + tNE`` and the like
+     - 26 bits signed
+   * - ``q1``, ``q2``
+     - 27 bits signed
+   * - ``q3``
+     - 28 bits signed
+   * - ``sum_i``
+     - 21 bits unsigned
+   * - ``weight_i``
+     - 29 bits unsigned
+   * - ``v_i``
+     - 5 bits unsigned (``V`` from 12 to 31)
+   * - blend numerator
+     - 36 bits signed
+   * - ``pred3``
+     - 33 bits signed
+   * - ``abs(q_i - S3)``
+     - 29 bits unsigned
+
+Node word
+~~~~~~~~~
+
+A decision node needs a property number (4 bits), a split value and its
+children. Properties of 16-bit samples reach 24 bits signed (property 15),
+so a 32-bit split value covers every useful threshold. Children are stored
+next to each other, as the standard's tree decoding places them, so one
+8-bit index serves both.
+
+A leaf needs the context (at most 128 leaves in 256 nodes, so 8 bits), the
+predictor (4 bits), the offset and the multiplier. The offset is kept at the
+32 bits of the standard. The multiplier has 16 bits, for values 1 to 65536.
+A larger multiplier scales a nonzero residual beyond 2^16, so that a 16-bit
+sample results only where offset and prediction cancel it; the encoder
+never writes such a leaf for 16-bit samples. Software that meets a tree
+with more than 256 nodes or a multiplier above 65536 decodes that group in
+software.
+
+Tile
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Job
+   * - window register file
+     - ``WINDOW_DEPTH`` entries of 128 bits in scan flops, four read ports,
+       two write ports
+   * - property unit
+     - properties 0 to 15
+   * - tree walker
+     - root register, compare, node index, leaf word
+   * - weighted predictor
+     - error sums, weights, sub-predictions and blend, pipelined over the walk
+   * - predictor bank
+     - the other thirteen predictors, selected by the leaf
+   * - reconstruct unit
+     - ``ctx`` and ``res`` handshakes, product and sums, range check, the new
+       sample's errors, the column word written back
+   * - tile control
+     - group header, row and column counters, edge rules, ``smp`` output queue
+
+Window file
+~~~~~~~~~~~
+
+An entry holds one column word. The four read ports give the words of
+columns ``x-1``, ``x``, ``x+1`` and ``x+2`` (NW, N, NE and NEE, with NN
+inside N's word) in one cycle of each sample. Write port A takes the row
+feeder's prefetch. Write port B takes the reconstruct unit's new word for
+column ``x-1`` once sample ``x`` has read the old one, and the last column's
+word at edge 4 after its residual. Read port 0 drains written-back words to
+the row feeder in free cycles, and each drained entry is granted back to
+the feeder as a credit. W and WW, with their errors, stay in registers of
+the reconstruct unit. The file's outputs are registered next to it before
+they fan out to the predictors, the property unit and the weighted
+predictor, and those units are placed around it. Each entry has its own
+clock gate.
+
+Narrow groups
+~~~~~~~~~~~~~
+
+At the start of a row, an upper neighbour may be a sample that has only
+just been finished. For group widths of 3 or less, N, NE or NEE then come
+from the reconstruct unit's W and WW registers, with their errors, through
+a bypass in front of the window's output registers. The row feeder never
+reads column ``c`` for row ``y+1`` before the word of column ``c`` from row
+``y`` has been written back, so a narrow group waits for its words instead
+of reading stale ones.
+
+Reset
+-----
+
+``core_rst_n`` is asserted asynchronously and released through a
+two-stage synchronizer, ``mrt_reset_sync``, whose output is bypassed by
+``scan_mode``. The synchronizer's output only gates the lane outputs at
+the top's ports and feeds two plain registers, and every synchronous
+register of the core domain takes its reset from the second of them. A
+reset that asserts close to an edge therefore reaches the core logic only
+as a clean synchronous signal, two cycles later, while the ports are
+already closed. Each tile registers its ``core_rst_n`` at the pin and
+distributes it from that register.
+
+``fab_rst_n`` is released synchronously by the SoC and is used directly by
+the fabric domain. The core domain's reset state reaches the fabric domain
+through a two-register synchronizer of plain flops.
+
+Three rules hold for every reset:
+
+- Every valid and ready output is ANDed with its domain's reset, so that no
+  port completes a transfer on the edge at which reset asserts. The
+  exception is ``ahb_hreadyout``, which AMBA requires to be high during
+  reset.
+- The reset is ORed into every clock-gate enable, so that a synchronous
+  reset reaches the flops behind a gate.
+- Only the core reset synchronizer has asynchronous resets. Every other
+  flop resets synchronously, since no ASAP7 scan flop has an asynchronous
+  reset.
+
+AHB crossing
+------------
+
+The AHB-Lite slave sits at the west edge in the fabric domain. An access
+crosses into the core domain by a four-phase request and acknowledge
+handshake with two-flop synchronizers. The held address and data flops and
+the core side's response flops have no reset, so a reset of either side
+cannot change them while the other side is loading them. The slave holds
+``ahb_hreadyout`` low until the acknowledge returns.
+
+After a fabric reset the slave waits 32 ``fab_clk`` cycles, longer than the
+longest core-side access plus both synchronizers, and then for the
+acknowledge to be low before it raises a new request. An access abandoned
+by the reset therefore finishes before the next one starts. The core side
+acts only on a request edge that it has seen since its own reset.
+
+While the synchronized core reset state is asserted, every access to the
+core side, pending or new, ends with ERROR. On the core side a pipelined
+configuration bus, one register stage for each tile pair, carries the
+access east to the slice that owns the address. A tree or header access to
+a busy tile is answered at once with ERROR, so that one busy tile cannot
+stall the bus. ``DONE`` and the error bits reach ``ahb_irq`` through a
+synchronizer.
