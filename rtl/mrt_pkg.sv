@@ -22,4 +22,13 @@ package mrt_pkg;
   localparam int TOP_FAB_SCAN_CHAINS = 1;
   localparam int SCAN_CHAINS = 8 * TILE_SCAN_CHAINS + TOP_CORE_SCAN_CHAINS + TOP_FAB_SCAN_CHAINS;
 
+  // top: lanes, window depth bound for the row credits, configuration bus
+  localparam int LANES = 8;
+  localparam int WINDOW_DEPTH_MAX = 16;
+  localparam int CFG_STAGES = LANES / 2;
+
+  // tile: properties as the walker compares them, other predictors' results
+  localparam int PROPERTY_W = 25;
+  localparam int BANK_PREDICTION_W = 17;
+
 endpackage

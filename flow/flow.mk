@@ -1,0 +1,98 @@
+# Physical flow for mrt_tile and mrt_top
+
+MRT_ROOT  ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+MRT_BUILD ?= $(MRT_ROOT)/build
+FLOW_HOME ?= /opt/orfs/flow
+
+MRT_FLOW_DIR    = $(MRT_ROOT)/flow
+MRT_SCRIPTS     = $(MRT_FLOW_DIR)/scripts
+MRT_TIMEOUT     ?= 7200
+MRT_OPENROAD    = timeout $(MRT_TIMEOUT) openroad -exit -no_init -no_splash -threads 8
+
+# $(call mrt_run,OUT_DIR,STAGE,SCRIPT)
+mrt_run = MRT_STAGE=$(2) $(MRT_OPENROAD) -log $(1)/$(2).log $(MRT_SCRIPTS)/$(3)
+
+# The platform assigns DONT_USE_CELLS itself, so our list goes on the
+# command line. DFFHQx4 has no scan twin, and ICGx1 stays free because the
+# RTL instantiates it. RVT cells serve only as the ports' driving cell.
+MRT_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* ICGx2* ICGx3* ICGx4* ICGx5* *_ASAP7_75t_R
+
+# Run ORFS for one level: $(call mrt_orfs,LEVEL,TARGETS)
+mrt_orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(MRT_FLOW_DIR)/$(1)/config.mk WORK_HOME=$(MRT_BUILD)/$(1)/orfs \
+  MRT_ROOT=$(MRT_ROOT) MRT_RTL_DIR=$(MRT_RTL_DIR) DONT_USE_CELLS='$(MRT_DONT_USE)' $(2)
+
+# Input hashes. A stage reruns when the content of its inputs changes,
+# never on a date alone: the hash file is rewritten only when it differs.
+# $(call mrt_hash,HASH_FILE,INPUT_FILES,EXTRA_TEXT)
+define mrt_hash
+	@mkdir -p $(dir $(1))
+	@{ for file in $(2); do sha256sum $$file; done; echo '$(3)'; } > $(1).new
+	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); echo "inputs changed: $(notdir $(1))"; fi
+endef
+
+.PHONY: FORCE
+FORCE:
+
+MRT_SYNTH_VARS = ^set env\((DESIGN_NAME|VERILOG_[A-Z_]*|SYNTH_[A-Z_]*|ABC_[A-Z_]*|ADDER_MAP_FILE|LATCH_MAP_FILE|CLKGATE_MAP_FILE|DONT_USE_CELLS|LIB_FILES|ADDITIONAL_LIBS|DFF_LIB_FILE|TIE[A-Z]*_CELL_AND_PORT|MIN_BUF_CELL_AND_PORTS)\)
+
+MRT_RTL_DIR   ?= $(MRT_ROOT)/rtl
+MRT_RTL_FILES  = $(sort $(wildcard $(MRT_RTL_DIR)/*.sv))
+
+# ---------------------------------------------------------------- tile
+TILE_DIR    = $(MRT_BUILD)/mrt_tile
+TILE_CONFIG = $(MRT_FLOW_DIR)/mrt_tile/config.mk
+TILE_SDC    = $(MRT_ROOT)/constraints/mrt_tile.sdc
+TILE_ORFS   = $(TILE_DIR)/orfs/results/asap7/mrt_tile/base
+TILE_VARS   = $(TILE_DIR)/orfs/objects/asap7/mrt_tile/base/vars.tcl
+TILE_STAGE_FILES = $(MRT_SCRIPTS)/load.tcl $(TILE_SDC) $(TILE_CONFIG) $(TILE_VARS)
+TILE_ENV    = MRT_ROOT=$(MRT_ROOT) MRT_VARS=$(TILE_VARS) MRT_OUT=$(TILE_DIR) MRT_SDC=$(TILE_SDC) MRT_FLOW=1
+
+.PHONY: tile-synth tile-scan tile-floorplan tile-pdn tile-place tile-abstract tile-check
+
+tile-synth: $(TILE_DIR)/1_synth.v
+tile-scan: $(TILE_DIR)/2_1_scan.odb
+tile-floorplan: $(TILE_DIR)/2_2_floorplan.odb
+tile-pdn: $(TILE_DIR)/2_3_pdn.odb
+tile-place: $(TILE_DIR)/3_place.odb
+
+$(TILE_DIR)/0_vars.hash: FORCE
+	$(call mrt_hash,$@,$(TILE_CONFIG),$(MRT_DONT_USE) $(MRT_RTL_DIR))
+
+$(TILE_VARS): $(TILE_DIR)/0_vars.hash
+	rm -f $(TILE_VARS)
+	$(call mrt_orfs,mrt_tile,vars)
+
+# Synthesis reruns on a change of the RTL or of a setting that synthesis reads.
+$(TILE_DIR)/1_synth.hash: $(TILE_VARS) FORCE
+	@grep -E '$(MRT_SYNTH_VARS)' $(TILE_VARS) > $(TILE_DIR)/1_synth.vars
+	$(call mrt_hash,$@,$(MRT_RTL_FILES) $(TILE_DIR)/1_synth.vars,)
+
+$(TILE_DIR)/1_synth.v: $(TILE_DIR)/1_synth.hash
+	$(call mrt_orfs,mrt_tile,do-yosys-canonicalize do-yosys)
+	cp $(TILE_ORFS)/1_2_yosys.v $@
+	cp $(TILE_DIR)/orfs/reports/asap7/mrt_tile/base/synth_stat.txt $(TILE_DIR)/1_synth.rpt
+
+$(TILE_DIR)/2_1_scan.hash: $(TILE_DIR)/1_synth.v FORCE
+	$(call mrt_hash,$@,$< $(TILE_STAGE_FILES) $(MRT_SCRIPTS)/scan_swap.tcl,)
+
+$(TILE_DIR)/2_1_scan.odb: $(TILE_DIR)/2_1_scan.hash
+	$(TILE_ENV) MRT_INPUT=$(TILE_DIR)/1_synth.v $(call mrt_run,$(TILE_DIR),2_1_scan,scan_swap.tcl)
+
+$(TILE_DIR)/2_2_floorplan.hash: $(TILE_DIR)/2_1_scan.odb FORCE
+	$(call mrt_hash,$@,$< $(TILE_STAGE_FILES) $(MRT_SCRIPTS)/floorplan.tcl,)
+
+$(TILE_DIR)/2_2_floorplan.odb: $(TILE_DIR)/2_2_floorplan.hash
+	$(TILE_ENV) MRT_INPUT=$(TILE_DIR)/2_1_scan.odb $(call mrt_run,$(TILE_DIR),2_2_floorplan,floorplan.tcl)
+
+$(TILE_DIR)/2_3_pdn.hash: $(TILE_DIR)/2_2_floorplan.odb FORCE
+	$(call mrt_hash,$@,$< $(TILE_STAGE_FILES) $(MRT_SCRIPTS)/pdn.tcl,)
+
+$(TILE_DIR)/2_3_pdn.odb: $(TILE_DIR)/2_3_pdn.hash
+	$(TILE_ENV) MRT_INPUT=$(TILE_DIR)/2_2_floorplan.odb $(call mrt_run,$(TILE_DIR),2_3_pdn,pdn.tcl)
+
+$(TILE_DIR)/3_place.hash: $(TILE_DIR)/2_3_pdn.odb FORCE
+	$(call mrt_hash,$@,$< $(TILE_STAGE_FILES) $(MRT_SCRIPTS)/place.tcl,)
+
+$(TILE_DIR)/3_place.odb: $(TILE_DIR)/3_place.hash
+	$(TILE_ENV) MRT_INPUT=$(TILE_DIR)/2_3_pdn.odb $(call mrt_run,$(TILE_DIR),3_place,place.tcl)

@@ -1,0 +1,54 @@
+# mrt_tile
+
+export DESIGN_NAME     = mrt_tile
+export DESIGN_NICKNAME = mrt_tile
+export PLATFORM        = asap7
+
+# Sources
+MRT_RTL_DIR ?= $(MRT_ROOT)/rtl
+export VERILOG_FILES = $(MRT_RTL_DIR)/mrt_pkg.sv \
+                       $(filter-out $(MRT_RTL_DIR)/mrt_pkg.sv $(MRT_RTL_DIR)/mrt_top.sv $(MRT_TOP_ONLY_FILES), \
+                         $(sort $(wildcard $(MRT_RTL_DIR)/*.sv)))
+export SDC_FILE = $(MRT_ROOT)/constraints/mrt_tile.sdc
+export SYNTH_HDL_FRONTEND = slang
+
+# Synthesis
+export SYNTH_HIERARCHICAL      = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+export ABC_CLOCK_PERIOD_IN_PS  = 1111
+export CORNER                  = WC
+export ASAP7_USE_VT            = LVT SLVT
+
+# The stock full-adder map and ABC's own pre-mapping both gave slower
+# arithmetic at this clock, so adders go through ABC's speed script only.
+export ADDER_MAP_FILE =
+export SYNTH_ARGS     = -noabc
+
+# Corners for the own stages. The RVT buffer library is read only for the
+# ports' driving cell; every RVT cell is on the dont-use list.
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(LIB_DIR)/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(LIB_DIR)/asap7sc7p5t_INVBUF_RVT_FF_nldm_220122.lib.gz
+
+# Floorplan
+export MRT_UTILIZATION  = 58
+export MRT_ASPECT       = 2.2
+export MRT_PIN_LAYER_H  = M4
+export MRT_PIN_LAYER_V  = M5
+export MRT_ROW_BAND_UM  = 84
+
+# Unit regions, name:instance-prefix:x0:y0:x1:y1 in fractions of the core
+export MRT_REGIONS = window:u_window:0.0:0.32:1.0:0.68 \
+                     reconstruct:u_reconstruct:0.0:0.80:1.0:1.0 \
+                     walker:u_walker:0.50:0.36:1.0:0.64
+
+# Routing
+export MIN_ROUTING_LAYER = M1
+export MAX_ROUTING_LAYER = M5
+
+# Placement
+export PLACE_DENSITY     = 0.66
+export HOLD_SLACK_MARGIN = 10
+export SETUP_SLACK_MARGIN = 0
+
+export NUM_CORES = 8

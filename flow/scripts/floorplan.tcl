@@ -1,0 +1,147 @@
+# Tile floorplan: outline, pins, taps and unit regions
+
+source [file join [file dirname [info script]] load.tcl]
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Outline from the measured cell area
+set cell_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+}
+set utilization [expr {$::env(MRT_UTILIZATION) / 100.0}]
+set aspect $::env(MRT_ASPECT)
+set site_width 0.054
+set row_height 0.270
+set core_area [expr {$cell_area / $utilization}]
+set core_width [expr {ceil(sqrt($core_area / $aspect) / $site_width) * $site_width}]
+set core_height [expr {ceil($core_area / $core_width / $row_height) * $row_height}]
+
+# A margin of whole sites and rows keeps mirrored copies on the row grid at the top.
+set margin_x [expr {10 * $site_width}]
+set margin_y [expr {2 * $row_height}]
+set die_width [expr {$core_width + 2 * $margin_x}]
+set die_height [expr {$core_height + 2 * $margin_y}]
+initialize_floorplan -site $::env(PLACE_SITE) \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
+source $::env(MAKE_TRACKS)
+
+# Pins
+set pin_h $::env(MRT_PIN_LAYER_H)
+set pin_v $::env(MRT_PIN_LAYER_V)
+
+# Bus bits in index order, scalars in the order given
+proc pin_list {patterns} {
+  set names {}
+  foreach pattern $patterns {
+    set group {}
+    foreach port [get_ports -quiet $pattern] {
+      set name [get_full_name $port]
+      set index [expr {[regexp {\[(\d+)\]$} $name -> bit] ? $bit : -1}]
+      lappend group [list $index $name]
+    }
+    foreach entry [lsort -integer -index 0 $group] {
+      lappend names [lindex $entry 1]
+    }
+  }
+  return $names
+}
+
+# Spread pins evenly over a span of one edge; side is N, S, E or W.
+proc spread_pins {names side from to} {
+  global die_width die_height pin_h pin_v
+  set count [llength $names]
+  if {!$count} {
+    return
+  }
+  set step [expr {($to - $from) / double($count)}]
+  set position [expr {$from + $step / 2}]
+  foreach name $names {
+    switch $side {
+      N { place_pin -pin_name $name -layer $pin_v -location [list $position $die_height] -pin_size {0.024 0.192} -force_to_die_boundary }
+      S { place_pin -pin_name $name -layer $pin_v -location [list $position 0] -pin_size {0.024 0.192} -force_to_die_boundary }
+      E { place_pin -pin_name $name -layer $pin_h -location [list $die_width $position] -pin_size {0.192 0.024} -force_to_die_boundary }
+      W { place_pin -pin_name $name -layer $pin_h -location [list 0 $position] -pin_size {0.192 0.024} -force_to_die_boundary }
+    }
+    set position [expr {$position + $step}]
+  }
+}
+
+# Decoder lanes along the north edge, west to east
+set north [pin_list {ctx_valid ctx_ready ctx_data* res_valid res_ready res_data*}]
+spread_pins $north N [expr {0.05 * $die_width}] [expr {0.95 * $die_width}]
+
+# Test and reset pins, the clock and the sample lane along the south edge
+set test [pin_list {core_rst_n scan_en scan_mode scan_in* scan_out*}]
+spread_pins $test S [expr {0.05 * $die_width}] [expr {0.40 * $die_width}]
+spread_pins [pin_list core_clk] S [expr {0.45 * $die_width}] [expr {0.55 * $die_width}]
+spread_pins [pin_list {smp_valid smp_ready smp_data*}] S [expr {0.60 * $die_width}] [expr {0.95 * $die_width}]
+
+# Row pins face the row SRAM, which stands centred on the west edge with its
+# read data in the lower half and its write data in the upper half.
+set band_low [expr {($die_height - $::env(MRT_ROW_BAND_UM)) / 2}]
+set band_middle [expr {$band_low + $::env(MRT_ROW_BAND_UM) * 0.46}]
+set band_high [expr {$band_low + $::env(MRT_ROW_BAND_UM) * 0.92}]
+spread_pins [pin_list {row_in_valid row_in_data*}] W $band_low $band_middle
+spread_pins [pin_list {row_credit row_out_valid row_out_data*}] W $band_middle $band_high
+spread_pins [pin_list cfg_*] W 0.5 [expr {$band_low - 0.5}]
+
+# Node pins at mid-height, where both node SRAMs have their read data
+set middle [expr {$die_height / 2}]
+spread_pins [pin_list node_data*] E [expr {$middle - 10}] [expr {$middle + 10}]
+spread_pins [pin_list {node_read node_addr*}] E [expr {$middle + 10}] [expr {$middle + 13}]
+
+set unplaced 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getFirstPinPlacementStatus] eq "NONE"} {
+    puts "pin [$bterm getName] has no place"
+    incr unplaced
+  }
+}
+if {$unplaced} {
+  mrt_fail "$unplaced pins without a place"
+}
+
+# Taps
+tapcell -distance 25 -tapcell_master $::env(TAP_CELL_NAME) -endcap_master $::env(TAP_CELL_NAME)
+
+# Unit regions. Each entry of MRT_REGIONS is name:instance-prefix:x0:y0:x1:y1
+# in fractions of the core. The regions are inclusive, so the unit's cells
+# stay inside while other cells may share the area.
+set core [$block getCoreArea]
+set region_lines {}
+foreach entry $::env(MRT_REGIONS) {
+  lassign [split $entry :] name prefix x0 y0 x1 y1
+  set members {}
+  foreach inst [$block getInsts] {
+    if {[string match $prefix* [$inst getName]]} {
+      lappend members $inst
+    }
+  }
+  if {![llength $members]} {
+    mrt_fail "region $name: no instance under $prefix"
+  }
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType INCLUSIVE
+  set width [expr {[$core dx]}]
+  set height [expr {[$core dy]}]
+  odb::dbBox_create $region \
+    [expr {[$core xMin] + round($x0 * $width)}] [expr {[$core yMin] + round($y0 * $height)}] \
+    [expr {[$core xMin] + round($x1 * $width)}] [expr {[$core yMin] + round($y1 * $height)}]
+  set group [odb::dbGroup_create $region $name]
+  foreach inst $members {
+    $group addInst $inst
+  }
+  lappend region_lines "region_$name [llength $members]"
+}
+
+write_db $out/$stage.odb
+set taps [llength [lsearch -all -glob [lmap inst [$block getInsts] {[$inst getMaster] getName}] TAPCELL*]]
+mrt_write_report $out/$stage.rpt [concat [list \
+  "cell_area_um2 [format %.1f $cell_area]" \
+  "core_um [format {%.3f %.3f} $core_width $core_height]" \
+  "die_um [format {%.3f %.3f} $die_width $die_height]" \
+  "taps $taps"] $region_lines]

@@ -1,0 +1,32 @@
+# Libraries, design and constraints for one stage
+
+source $::env(MRT_VARS)
+set design $::env(DESIGN_NAME)
+set out $::env(MRT_OUT)
+set stage $::env(MRT_STAGE)
+
+source $::env(PLATFORM_TCL)
+define_corners {*}$::env(CORNERS)
+foreach corner $::env(CORNERS) {
+  foreach lib $::env([string toupper $corner]_LIB_FILES) {
+    read_liberty -corner $corner $lib
+  }
+}
+
+if {[string match *.v $::env(MRT_INPUT)]} {
+  read_lef $::env(TECH_LEF)
+  read_lef $::env(SC_LEF)
+  foreach lef [expr {[info exists ::env(ADDITIONAL_LEFS)] ? $::env(ADDITIONAL_LEFS) : ""}] {
+    read_lef $lef
+  }
+  read_verilog $::env(MRT_INPUT)
+  link_design $design
+} else {
+  read_db $::env(MRT_INPUT)
+}
+
+source $::env(SET_RC_TCL)
+source [file join [file dirname [info script]] checks.tcl]
+mrt_read_sdc $::env(MRT_SDC)
+
+set_dont_use $::env(DONT_USE_CELLS)

@@ -1,0 +1,586 @@
+// Weighted (self-correcting) predictor of the modular sub-bitstream. We turn the
+// five error sums of each sub-predictor into a weight over three stages, scale
+// the weights down to five bits in the fourth, and blend the four
+// sub-predictions with them in the last two, where the reciprocal of the weight
+// total comes from the same table as the weights. Starts come at least ten
+// cycles apart, so every stage register holds until the next start reaches it,
+// and later stages read the earlier registers directly instead of copying them.
+module mrt_weighted_predictor
+  import mrt_pkg::*;
+(
+  input  logic core_clk,
+  input  logic rst_n,
+  input  logic scan_en,
+  input  logic start,
+  input  logic first_col,
+  input  logic second_col,
+  input  logic last_col,
+  input  logic first_row,
+  input  logic signed [15:0] n,
+  input  logic signed [15:0] w,
+  input  logic signed [15:0] nw,
+  input  logic signed [15:0] ne,
+  input  logic signed [15:0] nn,
+  input  logic [4*ERROR_W-1:0] err_n,
+  input  logic [4*ERROR_W-1:0] err_nw,
+  input  logic [4*ERROR_W-1:0] err_ne,
+  input  logic [4*ERROR_W-1:0] err_w,
+  input  logic [4*ERROR_W-1:0] err_ww,
+  input  logic signed [TRUE_ERROR_W-1:0] terr_n,
+  input  logic signed [TRUE_ERROR_W-1:0] terr_nw,
+  input  logic signed [TRUE_ERROR_W-1:0] terr_ne,
+  input  logic signed [TRUE_ERROR_W-1:0] terr_w,
+  input  logic [WP_PARAMS_W-1:0] params,
+  output logic done,
+  output logic signed [PREDICTION_W-1:0] prediction,
+  output logic signed [PRED3_W-1:0] pred3,
+  output logic [4*SUBPRED_W-1:0] subpred
+);
+
+  localparam int SUM_W = 21;
+  localparam int TABLE_W = 25;
+  localparam int PRODUCT_W = 28;
+  localparam int TOTAL_W = 30;
+  localparam int NUMERATOR_W = 34;
+  localparam int RECIPROCAL_W = 21;
+  localparam int BLEND_W = 56;
+
+  typedef logic [TABLE_W-1:0] table_t [64];
+
+  function automatic table_t division_table();
+    table_t entries;
+    for (int index = 0; index < 64; index++) begin
+      entries[index] = TABLE_W'((32'd1 << 24) / (index + 1));
+    end
+    return entries;
+  endfunction
+
+  // L(n) = 2^24 / (n + 1); L(0) needs the 25th bit
+  localparam table_t DIVISION = division_table();
+
+  function automatic logic [4:0] leading_one(logic [31:0] value);
+    logic [4:0] position;
+    position = '0;
+    for (int b = 0; b < 32; b++) begin
+      if (value[b]) begin
+        position = 5'(b);
+      end
+    end
+    return position;
+  endfunction
+
+  // Stage valids and clock gates
+
+  logic [6:0] stage_valid;
+  logic [6:0] stage_enable;
+  logic [6:0] stage_clk;
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      stage_valid <= '0;
+    end else begin
+      stage_valid <= {stage_valid[5:0], start};
+    end
+  end
+
+  assign stage_enable = {stage_valid[5:0], start} | {7{~rst_n}};
+
+  for (genvar k = 0; k < 7; k++) begin : g_gate
+    mrt_clock_gate u_gate (
+      .clk(core_clk),
+      .enable(stage_enable[k]),
+      .test_enable(scan_en),
+      .gated_clk(stage_clk[k])
+    );
+  end
+
+  assign done = stage_valid[6];
+
+  // Stage 0: inputs
+
+  logic s0_first_col;
+  logic s0_second_col;
+  logic s0_last_col;
+  logic s0_first_row;
+  logic signed [15:0] s0_n;
+  logic signed [15:0] s0_w;
+  logic signed [15:0] s0_nw;
+  logic signed [15:0] s0_ne;
+  logic signed [15:0] s0_nn;
+  logic [4*ERROR_W-1:0] s0_err_n;
+  logic [4*ERROR_W-1:0] s0_err_nw;
+  logic [4*ERROR_W-1:0] s0_err_ne;
+  logic [4*ERROR_W-1:0] s0_err_w;
+  logic [4*ERROR_W-1:0] s0_err_ww;
+  logic signed [TRUE_ERROR_W-1:0] s0_terr_n;
+  logic signed [TRUE_ERROR_W-1:0] s0_terr_nw;
+  logic signed [TRUE_ERROR_W-1:0] s0_terr_ne;
+  logic signed [TRUE_ERROR_W-1:0] s0_terr_w;
+  logic [WP_PARAMS_W-1:0] s0_params;
+
+  always_ff @(posedge stage_clk[0]) begin
+    s0_first_col <= first_col;
+    s0_second_col <= second_col;
+    s0_last_col <= last_col;
+    s0_first_row <= first_row;
+    s0_n <= n;
+    s0_w <= w;
+    s0_nw <= nw;
+    s0_ne <= ne;
+    s0_nn <= nn;
+    s0_err_n <= err_n;
+    s0_err_nw <= err_nw;
+    s0_err_ne <= err_ne;
+    s0_err_w <= err_w;
+    s0_err_ww <= err_ww;
+    s0_terr_n <= terr_n;
+    s0_terr_nw <= terr_nw;
+    s0_terr_ne <= terr_ne;
+    s0_terr_w <= terr_w;
+    s0_params <= params;
+  end
+
+  // Parameters
+
+  logic [4:0] p1;
+  logic [4:0] p2;
+  logic [4:0] p3a;
+  logic [4:0] p3b;
+  logic [4:0] p3c;
+  logic [4:0] p3d;
+  logic [4:0] p3e;
+  logic [3:0] max_weight [4];
+
+  assign p1 = s0_params[4:0];
+  assign p2 = s0_params[9:5];
+  assign p3a = s0_params[14:10];
+  assign p3b = s0_params[19:15];
+  assign p3c = s0_params[24:20];
+  assign p3d = s0_params[29:25];
+  assign p3e = s0_params[34:30];
+  assign max_weight[0] = s0_params[38:35];
+  assign max_weight[1] = s0_params[42:39];
+  assign max_weight[2] = s0_params[46:43];
+  assign max_weight[3] = s0_params[50:47];
+
+  // Stage 1: error sums and their shifts
+
+  logic [SUM_W-1:0] s1_error_sum [4];
+  logic [3:0] s1_shift [4];
+
+  for (genvar i = 0; i < 4; i++) begin : g_error_sum
+    logic [ERROR_W-1:0] above;
+    logic [ERROR_W-1:0] above_left;
+    logic [ERROR_W-1:0] above_right;
+    logic [ERROR_W-1:0] left;
+    logic [ERROR_W-1:0] left_left;
+    logic [4:0][SUM_W-1:0] terms;
+    logic [SUM_W-1:0] partial_sum;
+    logic [SUM_W-1:0] partial_carry;
+    logic [SUM_W-1:0] error_sum;
+    logic [SUM_W-1:0] sum_plus_one;
+    logic [4:0] magnitude;
+
+    assign above = s0_first_row ? '0 : s0_err_n[i*ERROR_W +: ERROR_W];
+    assign above_left = s0_first_row ? '0 : s0_err_nw[i*ERROR_W +: ERROR_W];
+    assign above_right = s0_first_row ? '0 : s0_err_ne[i*ERROR_W +: ERROR_W];
+    assign left = s0_first_col ? '0 : s0_err_w[i*ERROR_W +: ERROR_W];
+    assign left_left = (s0_first_col | s0_second_col) ? '0 : s0_err_ww[i*ERROR_W +: ERROR_W];
+
+    // In the last column the NE term is N + W, so both enter twice.
+    assign terms[0] = s0_last_col ? SUM_W'({above, 1'b0}) : SUM_W'(above);
+    assign terms[1] = s0_last_col ? SUM_W'({left, 1'b0}) : SUM_W'(left);
+    assign terms[2] = s0_first_col ? SUM_W'(above) : SUM_W'(above_left);
+    assign terms[3] = SUM_W'(left_left);
+    assign terms[4] = s0_last_col ? '0 : SUM_W'(above_right);
+
+    mrt_wp_compress #(
+      .ROWS(5),
+      .WIDTH(SUM_W)
+    ) u_sum (
+      .rows(terms),
+      .sum(partial_sum),
+      .carry(partial_carry)
+    );
+
+    assign error_sum = partial_sum + partial_carry;
+    assign sum_plus_one = partial_sum + partial_carry + SUM_W'(1);
+    assign magnitude = leading_one(32'(sum_plus_one));
+
+    always_ff @(posedge stage_clk[1]) begin
+      s1_error_sum[i] <= error_sum;
+      s1_shift[i] <= magnitude > 5'd5 ? 4'(magnitude - 5'd5) : 4'd0;
+    end
+  end
+
+  // Stage 1: true errors after the edge rules
+
+  logic signed [TRUE_ERROR_W-1:0] true_n;
+  logic signed [TRUE_ERROR_W-1:0] true_nw;
+  logic signed [TRUE_ERROR_W-1:0] true_ne;
+  logic signed [TRUE_ERROR_W-1:0] true_w;
+  logic [TRUE_ERROR_W-1:0] sign_mix;
+
+  assign true_n = s0_first_row ? '0 : s0_terr_n;
+  assign true_nw = s0_first_row ? '0 : (s0_first_col ? s0_terr_n : s0_terr_nw);
+  assign true_ne = s0_first_row ? '0 : (s0_last_col ? s0_terr_n : s0_terr_ne);
+  assign true_w = s0_first_col ? '0 : s0_terr_w;
+  assign sign_mix = (true_n ^ true_w) | (true_n ^ true_nw);
+
+  logic signed [25:0] s1_neg_sum_1;
+  logic signed [25:0] s1_neg_sum_2;
+  logic signed [TRUE_ERROR_W-1:0] s1_true_n;
+  logic signed [TRUE_ERROR_W-1:0] s1_true_nw;
+  logic signed [TRUE_ERROR_W-1:0] s1_true_ne;
+  logic signed [16:0] s1_north_step;
+  logic signed [16:0] s1_west_step;
+  logic [6:0] s1_p3_sum;
+  logic signed [17:0] s1_gradient;
+  logic signed [15:0] s1_low;
+  logic signed [15:0] s1_high;
+  logic s1_keep;
+
+  always_ff @(posedge stage_clk[1]) begin
+    s1_neg_sum_1 <= -(26'(true_w) + 26'(true_n) + 26'(true_ne));
+    s1_neg_sum_2 <= -(26'(true_w) + 26'(true_n) + 26'(true_nw));
+    s1_true_n <= true_n;
+    s1_true_nw <= true_nw;
+    s1_true_ne <= true_ne;
+    s1_north_step <= 17'(s0_n) - 17'(s0_nn);
+    s1_west_step <= 17'(s0_w) - 17'(s0_nw);
+    s1_p3_sum <= 7'(p3a) + 7'(p3b) + 7'(p3c);
+    s1_gradient <= 18'(s0_w) + 18'(s0_ne) - 18'(s0_n);
+    s1_low <= (s0_w < s0_ne) ? ((s0_w < s0_n) ? s0_w : s0_n) : ((s0_ne < s0_n) ? s0_ne : s0_n);
+    s1_high <= (s0_w > s0_ne) ? ((s0_w > s0_n) ? s0_w : s0_n) : ((s0_ne > s0_n) ? s0_ne : s0_n);
+    s1_keep <= ~sign_mix[TRUE_ERROR_W-1] & (|sign_mix);
+  end
+
+  // Stage 2: reciprocal of each error sum
+
+  logic [TABLE_W-1:0] s2_reciprocal [4];
+
+  for (genvar i = 0; i < 4; i++) begin : g_reciprocal
+    logic [SUM_W-1:0] shifted;
+
+    assign shifted = s1_error_sum[i] >> s1_shift[i];
+
+    always_ff @(posedge stage_clk[2]) begin
+      s2_reciprocal[i] <= DIVISION[shifted[5:0]];
+    end
+  end
+
+  // Stage 2: q1, q2 and the q3 tree
+  //
+  // q = base - ((x * p) >> 5) is formed as (32 * base + 31 - x * p) >> 5, with
+  // -x taken in stage 1, so that one carry-propagate add gives it. Signed rows
+  // have their sign bit inverted and the sign extensions gathered into one
+  // constant row.
+
+  localparam int Q12_W = 32;
+  localparam int Q3_W = 33;
+
+  localparam logic [Q12_W-1:0] Q12_CONSTANT = Q12_W'(-(64'd31 << 25) - (64'd1 << 23));
+  localparam logic [Q3_W-1:0] Q3_CONSTANT =
+    Q3_W'(-(64'd3 * (64'd31 << 23)) - (64'd2 * (64'd31 << 19)) - (64'd1 << 23));
+
+  logic [6:0][Q12_W-1:0] q1_rows;
+  logic [6:0][Q12_W-1:0] q2_rows;
+  logic [27:0][Q3_W-1:0] q3_rows;
+
+  for (genvar j = 0; j < 5; j++) begin : g_q_rows
+    logic [25:0] row_1;
+    logic [25:0] row_2;
+    logic [TRUE_ERROR_W-1:0] row_nw;
+    logic [TRUE_ERROR_W-1:0] row_n;
+    logic [TRUE_ERROR_W-1:0] row_ne;
+    logic [16:0] row_north;
+    logic [16:0] row_west;
+
+    assign row_1 = p1[j] ? s1_neg_sum_1 : '0;
+    assign row_2 = p2[j] ? s1_neg_sum_2 : '0;
+    assign q1_rows[j] = Q12_W'({~row_1[25], row_1[24:0]}) << j;
+    assign q2_rows[j] = Q12_W'({~row_2[25], row_2[24:0]}) << j;
+
+    // -t * p is formed as ~t * p + p, with the p terms summed in stage 1
+    assign row_nw = p3a[j] ? ~s1_true_nw : '0;
+    assign row_n = p3b[j] ? ~s1_true_n : '0;
+    assign row_ne = p3c[j] ? ~s1_true_ne : '0;
+    assign row_north = p3d[j] ? s1_north_step : '0;
+    assign row_west = p3e[j] ? s1_west_step : '0;
+    assign q3_rows[j] = Q3_W'({~row_nw[23], row_nw[22:0]}) << j;
+    assign q3_rows[5+j] = Q3_W'({~row_n[23], row_n[22:0]}) << j;
+    assign q3_rows[10+j] = Q3_W'({~row_ne[23], row_ne[22:0]}) << j;
+    assign q3_rows[15+j] = Q3_W'({~row_north[16], row_north[15:0]}) << (j + 3);
+    assign q3_rows[20+j] = Q3_W'({~row_west[16], row_west[15:0]}) << (j + 3);
+  end
+
+  assign q1_rows[5] = Q12_W'({~s0_n[15], s0_n[14:0], 8'h1f});
+  assign q1_rows[6] = Q12_CONSTANT;
+  assign q2_rows[5] = Q12_W'({~s0_w[15], s0_w[14:0], 8'h1f});
+  assign q2_rows[6] = Q12_CONSTANT;
+  assign q3_rows[25] = Q3_W'({~s0_n[15], s0_n[14:0], 8'h1f});
+  assign q3_rows[26] = Q3_W'(s1_p3_sum);
+  assign q3_rows[27] = Q3_CONSTANT;
+
+  logic [Q12_W-1:0] q1_sum;
+  logic [Q12_W-1:0] q1_carry;
+  logic [Q12_W-1:0] q2_sum;
+  logic [Q12_W-1:0] q2_carry;
+  logic [Q3_W-1:0] q3_sum;
+  logic [Q3_W-1:0] q3_carry;
+  logic [Q12_W-1:0] q1_total;
+  logic [Q12_W-1:0] q2_total;
+
+  mrt_wp_compress #(
+    .ROWS(7),
+    .WIDTH(Q12_W)
+  ) u_q1 (
+    .rows(q1_rows),
+    .sum(q1_sum),
+    .carry(q1_carry)
+  );
+
+  mrt_wp_compress #(
+    .ROWS(7),
+    .WIDTH(Q12_W)
+  ) u_q2 (
+    .rows(q2_rows),
+    .sum(q2_sum),
+    .carry(q2_carry)
+  );
+
+  mrt_wp_compress #(
+    .ROWS(28),
+    .WIDTH(Q3_W)
+  ) u_q3 (
+    .rows(q3_rows),
+    .sum(q3_sum),
+    .carry(q3_carry)
+  );
+
+  assign q1_total = q1_sum + q1_carry;
+  assign q2_total = q2_sum + q2_carry;
+
+  logic signed [26:0] s2_q1;
+  logic signed [26:0] s2_q2;
+  logic [Q3_W-1:0] s2_q3_sum;
+  logic [Q3_W-1:0] s2_q3_carry;
+
+  always_ff @(posedge stage_clk[2]) begin
+    s2_q1 <= q1_total[Q12_W-1:5];
+    s2_q2 <= q2_total[Q12_W-1:5];
+    s2_q3_sum <= q3_sum;
+    s2_q3_carry <= q3_carry;
+  end
+
+  // Stage 3: weights less four
+
+  logic [PRODUCT_W-1:0] s3_scaled [4];
+
+  for (genvar i = 0; i < 4; i++) begin : g_weight
+    logic [3:0][PRODUCT_W-1:0] rows;
+    logic [PRODUCT_W-1:0] partial_sum;
+    logic [PRODUCT_W-1:0] partial_carry;
+    logic [PRODUCT_W-1:0] product;
+
+    for (genvar j = 0; j < 4; j++) begin : g_row
+      assign rows[j] = max_weight[i][j] ? PRODUCT_W'(s2_reciprocal[i]) << j : '0;
+    end
+
+    mrt_wp_compress #(
+      .ROWS(4),
+      .WIDTH(PRODUCT_W)
+    ) u_product (
+      .rows(rows),
+      .sum(partial_sum),
+      .carry(partial_carry)
+    );
+
+    assign product = partial_sum + partial_carry;
+
+    always_ff @(posedge stage_clk[3]) begin
+      s3_scaled[i] <= product >> s1_shift[i];
+    end
+  end
+
+  logic [Q3_W-1:0] q3_total;
+  logic signed [27:0] s3_q3;
+
+  assign q3_total = s2_q3_sum + s2_q3_carry;
+
+  always_ff @(posedge stage_clk[3]) begin
+    s3_q3 <= q3_total[Q3_W-1:5];
+  end
+
+  // Stage 4: weights scaled to five bits
+
+  logic [TOTAL_W-1:0] weight_total;
+  logic [4:0] total_magnitude;
+  logic [4:0] s4_share [4];
+
+  always_comb begin
+    weight_total = TOTAL_W'(16);
+    for (int i = 0; i < 4; i++) begin
+      weight_total = weight_total + TOTAL_W'(s3_scaled[i]);
+    end
+  end
+
+  assign total_magnitude = leading_one(32'(weight_total));
+
+  for (genvar i = 0; i < 4; i++) begin : g_share
+    logic [PRODUCT_W:0] weight;
+    logic [PRODUCT_W:0] shifted;
+
+    assign weight = (PRODUCT_W + 1)'(s3_scaled[i]) + (PRODUCT_W + 1)'(4);
+    assign shifted = weight >> (total_magnitude - 5'd4);
+
+    always_ff @(posedge stage_clk[4]) begin
+      s4_share[i] <= shifted[4:0];
+    end
+  end
+
+  // Stage 5: blend numerator and the reciprocal of the share total
+
+  logic signed [SUBPRED_W-1:0] q [4];
+
+  assign q[0] = SUBPRED_W'($signed({s1_gradient, 3'b000}));
+  assign q[1] = SUBPRED_W'(s2_q1);
+  assign q[2] = SUBPRED_W'(s2_q2);
+  assign q[3] = s3_q3;
+
+  logic [6:0] share_total;
+
+  assign share_total = 7'(s4_share[0]) + 7'(s4_share[1]) + 7'(s4_share[2]) + 7'(s4_share[3]);
+
+  localparam logic [NUMERATOR_W-1:0] NUMERATOR_CONSTANT =
+    NUMERATOR_W'(-(64'd4 * (64'd31 << (SUBPRED_W - 1))) - 64'd1);
+
+  logic [21:0][NUMERATOR_W-1:0] numerator_rows;
+
+  for (genvar i = 0; i < 4; i++) begin : g_numerator_q
+    for (genvar j = 0; j < 5; j++) begin : g_numerator_bit
+      logic [SUBPRED_W-1:0] row;
+
+      assign row = s4_share[i][j] ? q[i] : '0;
+      assign numerator_rows[5*i+j] = NUMERATOR_W'({~row[SUBPRED_W-1], row[SUBPRED_W-2:0]}) << j;
+    end
+  end
+
+  assign numerator_rows[20] = NUMERATOR_W'(share_total >> 1);
+  assign numerator_rows[21] = NUMERATOR_CONSTANT;
+
+  logic [NUMERATOR_W-1:0] numerator_sum;
+  logic [NUMERATOR_W-1:0] numerator_carry;
+
+  mrt_wp_compress #(
+    .ROWS(22),
+    .WIDTH(NUMERATOR_W)
+  ) u_numerator (
+    .rows(numerator_rows),
+    .sum(numerator_sum),
+    .carry(numerator_carry)
+  );
+
+  logic [NUMERATOR_W-1:0] s5_numerator;
+  logic [RECIPROCAL_W-1:0] s5_reciprocal;
+
+  always_ff @(posedge stage_clk[5]) begin
+    s5_numerator <= numerator_sum + numerator_carry;
+    s5_reciprocal <= RECIPROCAL_W'(DIVISION[6'(share_total - 7'd1)]);
+  end
+
+  // Stage 6: blend product, clamp and rounding
+  //
+  // Radix-4 Booth digits of the reciprocal select +-1 or +-2 times the
+  // numerator. A negative digit inverts its row and adds one at the row's
+  // lowest bit through the correction row.
+
+  localparam int DIGITS = (RECIPROCAL_W + 2) / 2;
+  localparam int ROW_W = NUMERATOR_W + 2;
+
+  function automatic logic [BLEND_W-1:0] booth_constant();
+    logic [BLEND_W-1:0] value;
+    value = '0;
+    for (int k = 0; k < DIGITS; k++) begin
+      value = value - (BLEND_W'(1) << (ROW_W - 1 + 2 * k));
+    end
+    return value;
+  endfunction
+
+  localparam logic [BLEND_W-1:0] BOOTH_CONSTANT = booth_constant();
+
+  logic [RECIPROCAL_W+1:0] recoded;
+  logic [DIGITS+1:0][BLEND_W-1:0] blend_rows;
+  logic [BLEND_W-1:0] negative_ones;
+
+  assign recoded = {1'b0, s5_reciprocal, 1'b0};
+
+  for (genvar k = 0; k < DIGITS; k++) begin : g_booth
+    logic [2:0] digit;
+    logic negative;
+    logic single;
+    logic double;
+    logic [ROW_W-1:0] magnitude;
+    logic [ROW_W-1:0] row;
+
+    assign digit = recoded[2*k +: 3];
+    assign negative = digit[2];
+    assign single = digit[1] ^ digit[0];
+    assign double = (digit == 3'b100) | (digit == 3'b011);
+    assign magnitude = single ? ROW_W'($signed(s5_numerator)) :
+                       double ? ROW_W'($signed(s5_numerator)) << 1 : '0;
+    assign row = negative ? ~magnitude : magnitude;
+    assign blend_rows[k] = BLEND_W'({~row[ROW_W-1], row[ROW_W-2:0]}) << (2 * k);
+    assign negative_ones[2*k] = negative;
+    assign negative_ones[2*k+1] = 1'b0;
+  end
+
+  assign negative_ones[BLEND_W-1:2*DIGITS] = '0;
+  assign blend_rows[DIGITS] = negative_ones;
+  assign blend_rows[DIGITS+1] = BOOTH_CONSTANT;
+
+  logic [BLEND_W-1:0] blend_sum;
+  logic [BLEND_W-1:0] blend_carry;
+  logic [BLEND_W-1:0] blend_product;
+
+  mrt_wp_compress #(
+    .ROWS(DIGITS + 2),
+    .WIDTH(BLEND_W)
+  ) u_blend (
+    .rows(blend_rows),
+    .sum(blend_sum),
+    .carry(blend_carry)
+  );
+
+  assign blend_product = blend_sum + blend_carry;
+
+  logic signed [31:0] blend;
+  logic signed [31:0] low_bound;
+  logic signed [31:0] high_bound;
+  logic signed [31:0] clamped;
+
+  assign blend = blend_product[BLEND_W-1:24];
+  assign low_bound = 32'($signed({s1_low, 3'b000}));
+  assign high_bound = 32'($signed({s1_high, 3'b000}));
+
+  always_comb begin
+    clamped = blend;
+    if (!s1_keep && blend < low_bound) begin
+      clamped = low_bound;
+    end
+    if (!s1_keep && blend > high_bound) begin
+      clamped = high_bound;
+    end
+  end
+
+  logic signed [31:0] rounded;
+
+  assign rounded = (clamped + 32'sd3) >>> 3;
+
+  always_ff @(posedge stage_clk[6]) begin
+    pred3 <= PRED3_W'(clamped);
+    prediction <= PREDICTION_W'(rounded);
+    subpred <= {q[3], q[2], q[1], q[0]};
+  end
+
+endmodule
