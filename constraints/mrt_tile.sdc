@@ -23,11 +23,9 @@ if {$flow} {
 } elseif {$mode eq "shift"} {
   # Shift mode: every scan flop takes SI and every clock gate is open.
   set_case_analysis 1 [get_ports scan_en]
-  set_case_analysis 1 [get_ports scan_mode]
 } else {
   # Functional mode: scan is off.
   set_case_analysis 0 [get_ports scan_en]
-  set_case_analysis 0 [get_ports scan_mode]
 }
 
 # On-chip variation
@@ -87,6 +85,6 @@ if {$flow || $mode eq "shift"} {
   set_output_delay {*}$core_arrival -min 0 $scan_outputs
 }
 if {$flow} {
-  set_input_delay {*}$core_arrival -max 200 [get_ports {scan_en scan_mode}]
-  set_input_delay {*}$core_arrival -min 0 [get_ports {scan_en scan_mode}]
+  set_input_delay {*}$core_arrival -max 200 [get_ports scan_en]
+  set_input_delay {*}$core_arrival -min 0 [get_ports scan_en]
 }

@@ -491,8 +491,53 @@ Response timing
 ~~~~~~~~~~~~~~~
 
 Every transfer to the engine is held with ``ahb_hreadyout`` low until the
-core side answers: about twelve ``fab_clk`` cycles for tile 0 and a few more
-for tile 7, since the access crosses into the core domain and rides the
-configuration bus east. ERROR takes the two cycles that AMBA requires, with
-``ahb_hreadyout`` low in the first. Transfers are served one at a time, in
-order.
+core side answers, because the access crosses into the core domain and
+rides the configuration bus east. Transfers are served one at a time, in
+order, and the return to zero of the handshake spaces back-to-back
+transfers about 10 to 12 ``fab_clk`` cycles apart. The data-phase lengths
+below were measured in the top's smoke test.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Transfer
+     - ``fab_clk`` cycles
+   * - Register write, tile 0
+     - 9
+   * - Register read, tile 0
+     - 8
+   * - Node read, tile 3
+     - 10
+   * - Register read, tile 7
+     - 11
+   * - ERROR from a busy tile
+     - 8
+   * - ERROR for a bad size or address
+     - 2
+
+A busy tile refuses at its slice, so its ERROR still takes the round trip.
+ERROR always takes the two cycles that AMBA requires, with
+``ahb_hreadyout`` low in the first.
+
+The first transfer after a fabric reset takes at least 33 cycles, since the
+slave waits 32 cycles before its first request. The fabric side sees the
+core domain in reset for seven ``core_clk`` edges beyond the core reset and
+two ``fab_clk`` edges of synchronizer, so a transfer in about the first 16
+ns after the core domain leaves reset still ends with ERROR and must be
+retried.
+
+Simultaneous events
+~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Meeting
+     - Outcome
+   * - A ``STATUS`` write of 1 and the tile setting the same bit in one cycle
+     - The bit is set.
+   * - ``START`` written and ``BUSY`` read
+     - ``BUSY`` reads 1 from the ``START`` write on, before the tile itself
+       reports busy.
+   * - A read of a node never written since power-up
+     - The value is undefined.

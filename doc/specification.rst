@@ -464,8 +464,10 @@ already closed. Each tile registers its ``core_rst_n`` at the pin and
 distributes it from that register.
 
 ``fab_rst_n`` is released synchronously by the SoC and is used directly by
-the fabric domain. The core domain's reset state reaches the fabric domain
-through a two-register synchronizer of plain flops.
+the fabric domain. The core domain's reset state is held for seven
+``core_clk`` edges beyond the reset, so that a core reset shorter than one
+``fab_clk`` period is still seen, and reaches the fabric domain through a
+two-register synchronizer of plain flops.
 
 Three rules hold for every reset:
 

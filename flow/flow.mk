@@ -45,15 +45,16 @@ TILE_CONFIG = $(MRT_FLOW_DIR)/mrt_tile/config.mk
 TILE_SDC    = $(MRT_ROOT)/constraints/mrt_tile.sdc
 TILE_ORFS   = $(TILE_DIR)/orfs/results/asap7/mrt_tile/base
 TILE_VARS   = $(TILE_DIR)/orfs/objects/asap7/mrt_tile/base/vars.tcl
-TILE_STAGE_FILES = $(MRT_SCRIPTS)/load.tcl $(TILE_SDC) $(TILE_CONFIG) $(TILE_VARS)
+TILE_STAGE_FILES = $(MRT_SCRIPTS)/load.tcl $(MRT_SCRIPTS)/checks.tcl $(TILE_SDC) $(TILE_CONFIG) $(TILE_VARS)
 TILE_ENV    = MRT_ROOT=$(MRT_ROOT) MRT_VARS=$(TILE_VARS) MRT_OUT=$(TILE_DIR) MRT_SDC=$(TILE_SDC) MRT_FLOW=1
 
-.PHONY: tile-synth tile-scan tile-floorplan tile-pdn tile-place tile-abstract tile-check
+.PHONY: tile-synth tile-scan tile-floorplan tile-pdn tile-global-place tile-place tile-abstract tile-abstract tile-check
 
 tile-synth: $(TILE_DIR)/1_synth.v
 tile-scan: $(TILE_DIR)/2_1_scan.odb
 tile-floorplan: $(TILE_DIR)/2_2_floorplan.odb
 tile-pdn: $(TILE_DIR)/2_3_pdn.odb
+tile-global-place: $(TILE_DIR)/3_1_global_place.odb
 tile-place: $(TILE_DIR)/3_place.odb
 
 $(TILE_DIR)/0_vars.hash: FORCE
@@ -91,8 +92,29 @@ $(TILE_DIR)/2_3_pdn.hash: $(TILE_DIR)/2_2_floorplan.odb FORCE
 $(TILE_DIR)/2_3_pdn.odb: $(TILE_DIR)/2_3_pdn.hash
 	$(TILE_ENV) MRT_INPUT=$(TILE_DIR)/2_2_floorplan.odb $(call mrt_run,$(TILE_DIR),2_3_pdn,pdn.tcl)
 
-$(TILE_DIR)/3_place.hash: $(TILE_DIR)/2_3_pdn.odb FORCE
+$(TILE_DIR)/3_1_global_place.hash: $(TILE_DIR)/2_3_pdn.odb FORCE
+	$(call mrt_hash,$@,$< $(TILE_STAGE_FILES) $(MRT_SCRIPTS)/global_place.tcl,)
+
+$(TILE_DIR)/3_1_global_place.odb: $(TILE_DIR)/3_1_global_place.hash
+	$(TILE_ENV) MRT_INPUT=$(TILE_DIR)/2_3_pdn.odb $(call mrt_run,$(TILE_DIR),3_1_global_place,global_place.tcl)
+
+$(TILE_DIR)/3_place.hash: $(TILE_DIR)/3_1_global_place.odb FORCE
 	$(call mrt_hash,$@,$< $(TILE_STAGE_FILES) $(MRT_SCRIPTS)/place.tcl,)
 
 $(TILE_DIR)/3_place.odb: $(TILE_DIR)/3_place.hash
-	$(TILE_ENV) MRT_INPUT=$(TILE_DIR)/2_3_pdn.odb $(call mrt_run,$(TILE_DIR),3_place,place.tcl)
+	$(TILE_ENV) MRT_INPUT=$(TILE_DIR)/3_1_global_place.odb $(call mrt_run,$(TILE_DIR),3_place,place.tcl)
+
+# Tile views. Each corner is written in a session of its own, because with
+# both corners loaded the fast view takes the slow clock-to-output. The SDC
+# is read without a driving cell, which would otherwise be counted into
+# every arc of the view.
+TILE_VIEWS = $(TILE_DIR)/mrt_tile.lef $(TILE_DIR)/mrt_tile_slow.lib $(TILE_DIR)/mrt_tile_fast.lib
+
+tile-abstract: $(TILE_VIEWS)
+
+$(TILE_DIR)/4_abstract.hash: $(TILE_DIR)/3_place.odb FORCE
+	$(call mrt_hash,$@,$< $(TILE_STAGE_FILES) $(MRT_SCRIPTS)/abstract.tcl,)
+
+$(TILE_VIEWS) &: $(TILE_DIR)/4_abstract.hash
+	$(TILE_ENV) MRT_ABSTRACT=1 MRT_CORNER=slow MRT_INPUT=$(TILE_DIR)/3_place.odb $(call mrt_run,$(TILE_DIR),4_abstract_slow,abstract.tcl)
+	$(TILE_ENV) MRT_ABSTRACT=1 MRT_CORNER=fast MRT_INPUT=$(TILE_DIR)/3_place.odb $(call mrt_run,$(TILE_DIR),4_abstract_fast,abstract.tcl)

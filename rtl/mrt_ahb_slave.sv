@@ -54,7 +54,7 @@ module mrt_ahb_slave (
   logic        irq_sync;
   logic        irq_q;
   logic        address_phase;
-  logic        size_ok;
+  logic        word_access;
   logic        node_area;
   logic        register_area;
   logic        legal;
@@ -91,10 +91,10 @@ module mrt_ahb_slave (
 
   // address decode
   assign address_phase = ahb_hsel & ahb_htrans[1] & ahb_hready;
-  assign size_ok = (ahb_hsize == 3'd2) && (ahb_haddr[1:0] == 2'b00);
+  assign word_access = (ahb_hsize == 3'd2) && (ahb_haddr[1:0] == 2'b00);
   assign node_area = !ahb_haddr[12] && !ahb_haddr[11];
   assign register_area = ahb_haddr[12] && (ahb_haddr[11:6] == '0) && (ahb_haddr[5:2] <= 4'd8);
-  assign legal = size_ok && (node_area || register_area);
+  assign legal = word_access && (node_area || register_area);
 
   // startup wait after fabric reset
   assign startup_done = startup_count_q[5];
@@ -225,8 +225,10 @@ module mrt_ahb_slave (
     end
   end
 
-  assign ahb_hreadyout = hreadyout_q;
-  assign ahb_hresp = hresp_q;
+  // The registers settle one edge into a reset, but AMBA wants HREADYOUT
+  // high and OKAY from the moment fab_rst_n is low, so the reset forces both.
+  assign ahb_hreadyout = hreadyout_q | ~fab_rst_n;
+  assign ahb_hresp = hresp_q & fab_rst_n;
   assign ahb_hrdata = rdata_q;
   assign ahb_irq = irq_q;
 

@@ -1,13 +1,16 @@
 // The thirteen fixed predictors, formed from the neighbour registers and
-// selected by the leaf in its margin cycle. Predictor 6 is the weighted
-// predictor, whose result the reconstruct unit takes instead when
-// use_weighted is set; 14 and 15 predict zero.
+// selected by the leaf in its margin cycle. The three deep ones (select,
+// clamped gradient and the weighted average of six) are registered in the
+// property cycle already, so the leaf only pays for a half sum and the
+// select. Predictor 6 is the weighted predictor, whose result the
+// reconstruct unit takes instead when use_weighted is set.
 module mrt_predictor_bank
   import mrt_pkg::*;
 (
   input  logic                                clk,
   input  logic                                rst_n,
   input  logic                                scan_en,
+  input  logic                                prepare,
   input  logic                                load,
   input  logic [3:0]                          predictor,
   input  logic signed [SAMPLE_W-1:0]          n,
@@ -68,6 +71,30 @@ module mrt_predictor_bank
   assign average4_biased = average4_sum + (average4_sum[A-1] ? A'(15) : A'(0));
   assign average4 = P'(average4_biased >>> 4);
 
+  logic                prepare_clk;
+  logic signed [P-1:0] selected_q;
+  logic signed [P-1:0] clamped_q;
+  logic signed [P-1:0] average4_q;
+
+  mrt_clock_gate u_prepare_gate (
+    .clk(clk),
+    .enable(prepare | !rst_n),
+    .test_enable(scan_en),
+    .gated_clk(prepare_clk)
+  );
+
+  always_ff @(posedge prepare_clk) begin
+    if (!rst_n) begin
+      selected_q <= '0;
+      clamped_q <= '0;
+      average4_q <= '0;
+    end else begin
+      selected_q <= selected;
+      clamped_q <= clamped;
+      average4_q <= average4;
+    end
+  end
+
   logic signed [P-1:0] choice;
 
   always_comb begin
@@ -75,22 +102,22 @@ module mrt_predictor_bank
       4'd1: choice = P'(w);
       4'd2: choice = P'(n);
       4'd3: choice = half_sum(w, n);
-      4'd4: choice = selected;
-      4'd5: choice = clamped;
+      4'd4: choice = selected_q;
+      4'd5: choice = clamped_q;
       4'd7: choice = P'(ne);
       4'd8: choice = P'(nw);
       4'd9: choice = P'(ww);
       4'd10: choice = half_sum(w, nw);
       4'd11: choice = half_sum(n, nw);
       4'd12: choice = half_sum(n, ne);
-      4'd13: choice = average4;
+      4'd13: choice = average4_q;
       default: choice = '0;
     endcase
   end
 
   logic bank_clk;
 
-  mrt_clock_gate u_gate (
+  mrt_clock_gate u_bank_gate (
     .clk(clk),
     .enable(load | !rst_n),
     .test_enable(scan_en),

@@ -1,9 +1,9 @@
 // One tile's share of the top: its registers, feeders and SRAMs.
 // A configuration access for this tile is registered here and then served
 // from the header and status registers or the node SRAM. While the tile
-// owns the node SRAM (from the START write until cfg_busy falls) tree
-// accesses and header writes are refused with ERROR, so one busy tile
-// never stalls the bus.
+// owns the node SRAM (from the START write until cfg_busy falls), tree
+// accesses and header writes are refused with ERROR instead of waiting for
+// the group to end.
 module mrt_slice
   import mrt_pkg::*;
 #(
@@ -64,7 +64,7 @@ module mrt_slice
   logic [31:0] access_wdata_q;
   logic        node_access;
   logic [3:0]  reg_number;
-  logic        header_number;
+  logic        header_register;
   logic        refused;
   logic        reg_write;
   logic        header_write;
@@ -142,12 +142,12 @@ module mrt_slice
   // and node index are taken from their own bits.
   assign node_access = access_node_q;
   assign reg_number = access_offset_q[5:2];
-  assign header_number = (reg_number >= REG_SIZE) && (reg_number <= REG_WP2);
+  assign header_register = (reg_number >= REG_SIZE) && (reg_number <= REG_WP2);
   assign refused = owns_q && (node_access
-                              || (access_write_q && header_number)
+                              || (access_write_q && header_register)
                               || (access_write_q && (reg_number == REG_CTRL) && access_wdata_q[0]));
   assign reg_write = access_q && access_write_q && !node_access && !refused;
-  assign header_write = reg_write && (header_number || (reg_number == REG_IRQ_ENABLE));
+  assign header_write = reg_write && (header_register || (reg_number == REG_IRQ_ENABLE));
   assign start_write = reg_write && (reg_number == REG_CTRL) && access_wdata_q[0];
   assign node_read_open = access_q && node_access && !access_write_q && !refused;
 

@@ -355,6 +355,7 @@ module mrt_tile
     .clk(core_clk),
     .rst_n(rst_n),
     .scan_en(scan_en),
+    .prepare(property_load),
     .load(leaf),
     .predictor(leaf_predictor),
     .n(n),

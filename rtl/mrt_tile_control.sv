@@ -164,12 +164,28 @@ module mrt_tile_control
   logic [8:0]        x_plus_2;
 
   assign x_plus_2 = {1'b0, x} + 9'd2;
-  assign first_col = (x == '0);
-  assign second_col = (x == 8'd1);
-  assign last_col = (x == width_m1);
-  assign nee_inside = (x_plus_2 <= {1'b0, width_m1});
-  assign first_row = (y == '0);
-  assign nn_inside = (y > 8'd1);
+
+  // The edge flags are registered from the position every cycle. They are
+  // one cycle stale after a read, which is harmless since the next read is
+  // at least a dozen cycles later, and they keep the compares out of the
+  // read cycle.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      first_col <= 1'b0;
+      second_col <= 1'b0;
+      last_col <= 1'b0;
+      nee_inside <= 1'b0;
+      first_row <= 1'b0;
+      nn_inside <= 1'b0;
+    end else begin
+      first_col <= (x == '0);
+      second_col <= (x == 8'd1);
+      last_col <= (x == width_m1);
+      nee_inside <= (x_plus_2 <= {1'b0, width_m1});
+      first_row <= (y == '0);
+      nn_inside <= (y > 8'd1);
+    end
+  end
 
   // window pointers
 
@@ -255,7 +271,14 @@ module mrt_tile_control
 
   logic words_ready;
 
-  assign words_ready = !need_any || ahead[need_level];
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      words_ready <= 1'b0;
+    end else begin
+      words_ready <= !need_any || ahead[need_level];
+    end
+  end
+
   assign read = (state == READ) && words_ready && (!last_pending || last_fire);
 
   // sample in flight

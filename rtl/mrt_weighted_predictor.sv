@@ -44,30 +44,21 @@ module mrt_weighted_predictor
   localparam int NUMERATOR_W = 34;
   localparam int RECIPROCAL_W = 21;
   localparam int BLEND_W = 56;
+  localparam int SHIFTS = SUM_W - 5;
 
-  typedef logic [TABLE_W-1:0] table_t [64];
+  typedef logic [TABLE_W+1:0] table_t [64];
 
-  function automatic table_t division_table();
+  function automatic table_t division_table(int multiple);
     table_t entries;
     for (int index = 0; index < 64; index++) begin
-      entries[index] = TABLE_W'((32'd1 << 24) / (index + 1));
+      entries[index] = (TABLE_W + 2)'(multiple * ((32'd1 << 24) / (index + 1)));
     end
     return entries;
   endfunction
 
-  // L(n) = 2^24 / (n + 1); L(0) needs the 25th bit
-  localparam table_t DIVISION = division_table();
-
-  function automatic logic [4:0] leading_one(logic [31:0] value);
-    logic [4:0] position;
-    position = '0;
-    for (int b = 0; b < 32; b++) begin
-      if (value[b]) begin
-        position = 5'(b);
-      end
-    end
-    return position;
-  endfunction
+  // L(n) = 2^24 / (n + 1), and 3L(n); L(0) needs the 25th bit, 3L(0) the 27th
+  localparam table_t DIVISION = division_table(1);
+  localparam table_t TRIPLE = division_table(3);
 
   // Stage valids and clock gates
 
@@ -163,10 +154,9 @@ module mrt_weighted_predictor
   assign max_weight[2] = s0_params[46:43];
   assign max_weight[3] = s0_params[50:47];
 
-  // Stage 1: error sums and their shifts
+  // Stage 1: error sums
 
   logic [SUM_W-1:0] s1_error_sum [4];
-  logic [3:0] s1_shift [4];
 
   for (genvar i = 0; i < 4; i++) begin : g_error_sum
     logic [ERROR_W-1:0] above;
@@ -177,9 +167,6 @@ module mrt_weighted_predictor
     logic [4:0][SUM_W-1:0] terms;
     logic [SUM_W-1:0] partial_sum;
     logic [SUM_W-1:0] partial_carry;
-    logic [SUM_W-1:0] error_sum;
-    logic [SUM_W-1:0] sum_plus_one;
-    logic [4:0] magnitude;
 
     assign above = s0_first_row ? '0 : s0_err_n[i*ERROR_W +: ERROR_W];
     assign above_left = s0_first_row ? '0 : s0_err_nw[i*ERROR_W +: ERROR_W];
@@ -203,13 +190,8 @@ module mrt_weighted_predictor
       .carry(partial_carry)
     );
 
-    assign error_sum = partial_sum + partial_carry;
-    assign sum_plus_one = partial_sum + partial_carry + SUM_W'(1);
-    assign magnitude = leading_one(32'(sum_plus_one));
-
     always_ff @(posedge stage_clk[1]) begin
-      s1_error_sum[i] <= error_sum;
-      s1_shift[i] <= magnitude > 5'd5 ? 4'(magnitude - 5'd5) : 4'd0;
+      s1_error_sum[i] <= partial_sum + partial_carry;
     end
   end
 
@@ -255,17 +237,62 @@ module mrt_weighted_predictor
     s1_keep <= ~sign_mix[TRUE_ERROR_W-1] & (|sign_mix);
   end
 
-  // Stage 2: reciprocal of each error sum
+  // Stage 2: shift, table look-up and the two rows of w * L
+  //
+  // The shift is s = max(0, floor(log2(sum + 1)) - 5). Rather than add one
+  // and search for the leading one, we test sum + 1 >= 2^k for each k, which
+  // holds when a bit at k or above is set or the bits below k are all ones.
+  // The table also holds 3L, so that w * L is the sum of two rows taken from
+  // {0, L, 2L, 3L} by w[1:0] and w[3:2].
 
-  logic [TABLE_W-1:0] s2_reciprocal [4];
+  logic [SHIFTS-1:0] s2_shift [4];
+  logic [PRODUCT_W-1:0] s2_low_row [4];
+  logic [PRODUCT_W-1:0] s2_high_row [4];
 
   for (genvar i = 0; i < 4; i++) begin : g_reciprocal
-    logic [SUM_W-1:0] shifted;
+    logic [SUM_W-1:0] error_sum;
+    logic [SUM_W:6] reaches;
+    logic [SHIFTS-1:0] shift;
+    logic [5:0] index;
+    logic [PRODUCT_W-1:0] single;
+    logic [PRODUCT_W-1:0] triple;
 
-    assign shifted = s1_error_sum[i] >> s1_shift[i];
+    assign error_sum = s1_error_sum[i];
+
+    for (genvar k = 6; k < SUM_W; k++) begin : g_reach
+      assign reaches[k] = (|error_sum[SUM_W-1:k]) | (&error_sum[k-1:0]);
+    end
+    assign reaches[SUM_W] = 1'b0;
+
+    assign shift[0] = ~reaches[6];
+    for (genvar j = 1; j < SHIFTS; j++) begin : g_shift
+      assign shift[j] = reaches[j+5] & ~reaches[j+6];
+    end
+
+    always_comb begin
+      index = '0;
+      for (int j = 0; j < SHIFTS; j++) begin
+        index = index | (shift[j] ? error_sum[j +: 6] : 6'd0);
+      end
+    end
+
+    assign single = PRODUCT_W'(DIVISION[index]);
+    assign triple = PRODUCT_W'(TRIPLE[index]);
 
     always_ff @(posedge stage_clk[2]) begin
-      s2_reciprocal[i] <= DIVISION[shifted[5:0]];
+      s2_shift[i] <= shift;
+      case (max_weight[i][1:0])
+        2'd0: s2_low_row[i] <= '0;
+        2'd1: s2_low_row[i] <= single;
+        2'd2: s2_low_row[i] <= single << 1;
+        default: s2_low_row[i] <= triple;
+      endcase
+      case (max_weight[i][3:2])
+        2'd0: s2_high_row[i] <= '0;
+        2'd1: s2_high_row[i] <= single << 2;
+        2'd2: s2_high_row[i] <= single << 3;
+        default: s2_high_row[i] <= triple << 2;
+      endcase
     end
   end
 
@@ -373,34 +400,51 @@ module mrt_weighted_predictor
     s2_q3_carry <= q3_carry;
   end
 
-  // Stage 3: weights less four
+  // Stage 3: weights less four and their total in carry-save form
 
   logic [PRODUCT_W-1:0] s3_scaled [4];
+  logic [TOTAL_W-1:0] s3_total_sum;
+  logic [TOTAL_W-1:0] s3_total_carry;
+  logic [4:0][TOTAL_W-1:0] total_rows;
 
   for (genvar i = 0; i < 4; i++) begin : g_weight
-    logic [3:0][PRODUCT_W-1:0] rows;
-    logic [PRODUCT_W-1:0] partial_sum;
-    logic [PRODUCT_W-1:0] partial_carry;
     logic [PRODUCT_W-1:0] product;
+    logic [PRODUCT_W-1:0] scaled;
 
-    for (genvar j = 0; j < 4; j++) begin : g_row
-      assign rows[j] = max_weight[i][j] ? PRODUCT_W'(s2_reciprocal[i]) << j : '0;
+    assign product = s2_low_row[i] + s2_high_row[i];
+
+    always_comb begin
+      scaled = '0;
+      for (int j = 0; j < SHIFTS; j++) begin
+        scaled = scaled | (s2_shift[i][j] ? product >> j : '0);
+      end
     end
 
-    mrt_wp_compress #(
-      .ROWS(4),
-      .WIDTH(PRODUCT_W)
-    ) u_product (
-      .rows(rows),
-      .sum(partial_sum),
-      .carry(partial_carry)
-    );
-
-    assign product = partial_sum + partial_carry;
+    assign total_rows[i] = TOTAL_W'(scaled);
 
     always_ff @(posedge stage_clk[3]) begin
-      s3_scaled[i] <= product >> s1_shift[i];
+      s3_scaled[i] <= scaled;
     end
+  end
+
+  // the four weights carry 4 each
+  assign total_rows[4] = TOTAL_W'(16);
+
+  logic [TOTAL_W-1:0] total_sum;
+  logic [TOTAL_W-1:0] total_carry;
+
+  mrt_wp_compress #(
+    .ROWS(5),
+    .WIDTH(TOTAL_W)
+  ) u_total (
+    .rows(total_rows),
+    .sum(total_sum),
+    .carry(total_carry)
+  );
+
+  always_ff @(posedge stage_clk[3]) begin
+    s3_total_sum <= total_sum;
+    s3_total_carry <= total_carry;
   end
 
   logic [Q3_W-1:0] q3_total;
@@ -413,29 +457,53 @@ module mrt_weighted_predictor
   end
 
   // Stage 4: weights scaled to five bits
+  //
+  // With p the leading one of (sum | carry), the total's leading one g is p
+  // or p + 1. We select both five-bit windows of every weight while the
+  // total is added up, and the total's bits above p pick one of them.
 
+  logic [TOTAL_W-1:0] either;
+  logic [TOTAL_W-1:0] reached;
+  logic [TOTAL_W-1:0] leading;
   logic [TOTAL_W-1:0] weight_total;
-  logic [4:0] total_magnitude;
+  logic carried;
   logic [4:0] s4_share [4];
 
-  always_comb begin
-    weight_total = TOTAL_W'(16);
-    for (int i = 0; i < 4; i++) begin
-      weight_total = weight_total + TOTAL_W'(s3_scaled[i]);
+  assign either = s3_total_sum | s3_total_carry;
+
+  for (genvar k = 0; k < TOTAL_W; k++) begin : g_leading
+    assign reached[k] = |either[TOTAL_W-1:k];
+    if (k == TOTAL_W - 1) begin : g_top
+      assign leading[k] = either[k];
+    end else begin : g_below
+      assign leading[k] = either[k] & ~reached[k+1];
     end
   end
 
-  assign total_magnitude = leading_one(32'(weight_total));
+  assign weight_total = s3_total_sum + s3_total_carry;
+  assign carried = |(weight_total & ~reached);
 
   for (genvar i = 0; i < 4; i++) begin : g_share
-    logic [PRODUCT_W:0] weight;
-    logic [PRODUCT_W:0] shifted;
+    logic [TOTAL_W+1:0] weight;
+    logic [4:0] at_leading;
+    logic [4:0] above_leading;
 
-    assign weight = (PRODUCT_W + 1)'(s3_scaled[i]) + (PRODUCT_W + 1)'(4);
-    assign shifted = weight >> (total_magnitude - 5'd4);
+    assign weight = (TOTAL_W + 2)'(s3_scaled[i]) + (TOTAL_W + 2)'(4);
+
+    // the total is at least 16, so p is at least 3 and p = 3 always carries
+    always_comb begin
+      at_leading = '0;
+      above_leading = '0;
+      for (int k = 4; k < TOTAL_W; k++) begin
+        at_leading = at_leading | (leading[k] ? weight[k-4 +: 5] : 5'd0);
+      end
+      for (int k = 3; k < TOTAL_W; k++) begin
+        above_leading = above_leading | (leading[k] ? weight[k-3 +: 5] : 5'd0);
+      end
+    end
 
     always_ff @(posedge stage_clk[4]) begin
-      s4_share[i] <= shifted[4:0];
+      s4_share[i] <= carried ? above_leading : at_leading;
     end
   end
 
@@ -541,7 +609,6 @@ module mrt_weighted_predictor
 
   logic [BLEND_W-1:0] blend_sum;
   logic [BLEND_W-1:0] blend_carry;
-  logic [BLEND_W-1:0] blend_product;
 
   mrt_wp_compress #(
     .ROWS(DIGITS + 2),
@@ -552,34 +619,60 @@ module mrt_weighted_predictor
     .carry(blend_carry)
   );
 
-  assign blend_product = blend_sum + blend_carry;
+  // The blend is the upper part of sum + carry. Its rounding and its
+  // comparisons with the clamp bounds are added up beside it from the same
+  // two rows and the carry out of the low part, instead of after it.
 
-  logic signed [31:0] blend;
-  logic signed [31:0] low_bound;
-  logic signed [31:0] high_bound;
-  logic signed [31:0] clamped;
+  localparam int HIGH_W = BLEND_W - 24;
 
-  assign blend = blend_product[BLEND_W-1:24];
-  assign low_bound = 32'($signed({s1_low, 3'b000}));
-  assign high_bound = 32'($signed({s1_high, 3'b000}));
+  logic [HIGH_W-1:0] high_sum;
+  logic [HIGH_W-1:0] high_carry;
+  logic low_carry;
+  logic [24:0] low_total;
 
-  always_comb begin
-    clamped = blend;
-    if (!s1_keep && blend < low_bound) begin
-      clamped = low_bound;
-    end
-    if (!s1_keep && blend > high_bound) begin
-      clamped = high_bound;
-    end
-  end
+  assign high_sum = blend_sum[BLEND_W-1:24];
+  assign high_carry = blend_carry[BLEND_W-1:24];
+  assign low_total = 25'(blend_sum[23:0]) + 25'(blend_carry[23:0]);
+  assign low_carry = low_total[24];
 
-  logic signed [31:0] rounded;
+  logic [HIGH_W-1:0] low_bound;
+  logic [HIGH_W-1:0] high_bound;
 
-  assign rounded = (clamped + 32'sd3) >>> 3;
+  assign low_bound = HIGH_W'($signed({s1_low, 3'b000}));
+  assign high_bound = HIGH_W'($signed({s1_high, 3'b000}));
+
+  function automatic logic [HIGH_W-1:0] add_three(logic [HIGH_W-1:0] a, logic [HIGH_W-1:0] b,
+                                                  logic [HIGH_W-1:0] c, logic carry_one, logic carry_in);
+    logic [HIGH_W-1:0] majority;
+    majority = (a & b) | (a & c) | (b & c);
+    return (a ^ b ^ c) + {majority[HIGH_W-2:0], carry_one} + HIGH_W'(carry_in);
+  endfunction
+
+  logic signed [HIGH_W-1:0] blend;
+  logic signed [HIGH_W-1:0] blend_rounded;
+  logic [HIGH_W-1:0] below_test;
+  logic [HIGH_W-1:0] above_test;
+  logic below;
+  logic above;
+
+  assign blend = high_sum + high_carry + HIGH_W'(low_carry);
+  assign blend_rounded = add_three(high_sum, high_carry, HIGH_W'(3), 1'b0, low_carry);
+  assign below_test = add_three(high_sum, high_carry, ~low_bound, 1'b1, low_carry);
+  assign above_test = add_three(high_sum, high_carry, ~high_bound, 1'b0, low_carry);
+  assign below = ~s1_keep & below_test[HIGH_W-1];
+  assign above = ~s1_keep & ~above_test[HIGH_W-1];
 
   always_ff @(posedge stage_clk[6]) begin
-    pred3 <= PRED3_W'(clamped);
-    prediction <= PREDICTION_W'(rounded);
+    if (below) begin
+      pred3 <= PRED3_W'($signed(low_bound));
+      prediction <= PREDICTION_W'(s1_low);
+    end else if (above) begin
+      pred3 <= PRED3_W'($signed(high_bound));
+      prediction <= PREDICTION_W'(s1_high);
+    end else begin
+      pred3 <= PRED3_W'(blend);
+      prediction <= PREDICTION_W'(blend_rounded >>> 3);
+    end
     subpred <= {q[3], q[2], q[1], q[0]};
   end
 

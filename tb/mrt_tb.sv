@@ -350,6 +350,7 @@ module mrt_tb;
   bit          smp_held [LANES] = '{default: 1'b0};
   logic [15:0] smp_held_data [LANES] = '{default: '0};
   bit          queue_reported [LANES] = '{default: 1'b0};
+  int          most_ahead [LANES] = '{default: 0};
   longint      last_progress [LANES] = '{default: 0};
   int          mark_index [LANES] = '{default: 0};
   longint      mark_cycle [LANES] = '{default: 0};
@@ -468,6 +469,8 @@ module mrt_tb;
     end
 
     // output queue of four, plus the sample in flight
+    if (lane_armed[lane] && ctx_count[lane] - smp_count[lane] > most_ahead[lane])
+      most_ahead[lane] = ctx_count[lane] - smp_count[lane];
     if (lane_armed[lane] && ctx_count[lane] - smp_count[lane] > 5 && !queue_reported[lane]) begin
       queue_reported[lane] = 1'b1;
       fail($sformatf("lane %0d: %0d contexts issued ahead of the samples taken", lane,
@@ -475,6 +478,8 @@ module mrt_tb;
     end
 
     // watchdogs
+    if (lane_hold[lane])
+      last_progress[lane] = core_cycle;
     if (lane_started[lane] && !lane_hold[lane] && smp_count[lane] < lane_samples[lane]
         && core_cycle - last_progress[lane] > STALL_CYCLES)
       fatal($sformatf("lane %0d %s: no progress for %0d cycles (%0d contexts, %0d residuals, %0d samples of %0d)",
@@ -593,6 +598,7 @@ module mrt_tb;
   int          ahb_posted = 0;
   int          ahb_issued = 0;
   int          ahb_completed = 0;
+  event        ahb_done;
 
   longint      fab_cycle = 0;
   bit          fab_checks_on = 1'b0;
@@ -660,6 +666,17 @@ module mrt_tb;
     if (request_expect[slot] == EXPECT_ERROR && outcome != ERROR)
       fail($sformatf("AHB %s: %s, expected ERROR", request_name(id), outcome_name(outcome)));
     ahb_completed = id + 1;
+    -> ahb_done;
+  endfunction
+
+  // Counted apart and printed twice at most, so that the run goes on to the
+  // other checks. Any count still fails the run.
+  int reset_ready_errors = 0;
+
+  function automatic void reset_ready_error(logic ready, logic resp, string where);
+    reset_ready_errors++;
+    if (reset_ready_errors <= 2)
+      $display("ERROR %0.3f ns: AHB: HREADYOUT %b HRESP %b %s during fabric reset", $realtime, ready, resp, where);
   endfunction
 
   function automatic void ahb_sample();
@@ -669,7 +686,7 @@ module mrt_tb;
 
     if (!fab_rst_n) begin
       if (fab_cycle > 1 && (ready !== 1'b1 || resp !== 1'b0))
-        fail($sformatf("AHB: HREADYOUT %b HRESP %b at a fab_clk edge during fabric reset", ready, resp));
+        reset_ready_error(ready, resp, "at a fab_clk edge");
       return;
     end
 
@@ -787,7 +804,7 @@ module mrt_tb;
 
   always @(negedge fab_clk) begin
     if (!fab_rst_n && fab_cycle > 1 && (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0))
-      fail($sformatf("AHB: HREADYOUT %b HRESP %b during fabric reset", ahb_hreadyout, ahb_hresp));
+      reset_ready_error(ahb_hreadyout, ahb_hresp, "at a falling fab_clk edge");
   end
 
   always @(posedge fab_clk) begin
@@ -806,7 +823,8 @@ module mrt_tb;
   endfunction
 
   task automatic ahb_wait(int id);
-    wait (ahb_completed > id);
+    while (ahb_completed <= id)
+      @(ahb_done);
   endtask
 
   task automatic ahb_access(bit write, logic [15:0] address, logic [31:0] data, output outcome_t outcome,
@@ -922,7 +940,8 @@ module mrt_tb;
   task automatic group_finish(int lane);
     logic [31:0] status = '0;
     int polls = 0;
-    wait (smp_count[lane] >= lane_samples[lane]);
+    while (smp_count[lane] < lane_samples[lane])
+      @(posedge core_clk);
     while (!status[1] && polls < 20) begin
       reg_read(lane, REG_STATUS, status);
       polls++;
@@ -1013,7 +1032,8 @@ module mrt_tb;
   task automatic power_up();
     #0.2;
     core_rst_n = 1'b0;
-    wait (fab_rst_n === 1'b1);
+    while (fab_rst_n !== 1'b1)
+      @(posedge fab_clk);
     fab_checks_on = 1'b1;
     repeat (12) @(posedge core_clk);
     #0.3;
@@ -1149,6 +1169,8 @@ module mrt_tb;
       plan_add(lane, $sformatf("workload_%0d", lane), lane % 2 == 0 ? 2 : 1);
     end
     plan_run(1'b1);
+    for (int lane = 0; lane < LANES; lane++)
+      $display("lane %0d: at most %0d contexts ahead of the samples taken", lane, most_ahead[lane]);
   endtask
 
   task automatic test_range();
@@ -1269,7 +1291,8 @@ module mrt_tb;
     lane_irq_enable[3] = 32'h0;
     lane_hold[3] = 1'b1;
     group_program(3, 1'b1);
-    wait (owed[3]);
+    while (!owed[3])
+      @(posedge core_clk);
     for (int node = 0; node < lane_node_count[3]; node++)
       tree[node] = lane_nodes[3][node];
     held = lane_nodes[3][lane_node_count[3] - 1][31:0];
@@ -1292,7 +1315,8 @@ module mrt_tb;
     lane_irq_enable[3] = 32'h0000_0002;
     irq_wait(1'b0, 4, "while tile 3 is busy");
     lane_hold[3] = 1'b0;
-    wait (smp_count[3] >= lane_samples[3]);
+    while (smp_count[3] < lane_samples[3])
+      @(posedge core_clk);
     irq_wait(1'b1, 40, "after tile 3 finished with DONE enabled");
     reg_write(3, REG_IRQ_ENABLE, 32'h0);
     irq_wait(1'b0, 16, "after DONE was masked");
@@ -1339,7 +1363,8 @@ module mrt_tb;
     logic [31:0] status;
 
     core_round_traffic();
-    wait (smp_count[LANES - 1] > 20);
+    while (smp_count[LANES - 1] <= 20)
+      @(posedge core_clk);
 
     // assert just ahead of the edge that would complete a transfer
     case (round)
@@ -1349,7 +1374,8 @@ module mrt_tb;
       end
       1: begin
         pending = ahb_post(1'b0, tile_address(7, REG_STATUS), '0, EXPECT_ERROR);
-        wait (data_busy && data_id == pending);
+        while (!(data_busy && data_id == pending))
+          @(posedge fab_clk);
         @(posedge fab_clk);
         @(posedge core_clk);
         core_reset_assert(0.37);
@@ -1395,7 +1421,8 @@ module mrt_tb;
 
     // orphans are dropped with PROTOCOL_ERROR
     for (int other = 0; other < LANES; other++)
-      wait (!orphan_offer[other]);
+      while (orphan_offer[other])
+        @(posedge core_clk);
     for (int other = 0; other < LANES; other++) begin
       reg_check(other, REG_STATUS, PROTOCOL_ERROR, "STATUS after an orphan residual");
       reg_check(other, REG_SIZE, 32'h0, "SIZE after core reset");
@@ -1472,7 +1499,8 @@ module mrt_tb;
         default: trigger = ahb_post(1'b1, tile_address(1 + phase % 6, REG_SIZE), 32'h0, EXPECT_ANY);
       endcase
       fab_reset_after(trigger, phase, length);
-      wait (fab_rst_n === 1'b0);
+      while (fab_rst_n !== 1'b0)
+        @(posedge fab_clk);
 
       // a write and a read in the first cycle after release
       first_write = ahb_post(1'b1, tile_address(0, REG_IRQ_ENABLE), irq0, EXPECT_OKAY);
@@ -1513,7 +1541,8 @@ module mrt_tb;
       int first_read;
       int abandoned = ahb_post(1'b0, tile_address(7, REG_CHANNEL), '0, EXPECT_ANY);
       fab_reset_after(abandoned, delay, 2);
-      wait (fab_rst_n === 1'b0);
+      while (fab_rst_n !== 1'b0)
+        @(posedge fab_clk);
       first_write = ahb_post(1'b1, tile_address(0, REG_CHANNEL), 32'h0000_0C00 + 32'(delay), EXPECT_OKAY);
       first_read = ahb_post(1'b0, tile_address(7, REG_STREAM), '0, EXPECT_OKAY);
       ahb_wait(first_read);
@@ -1528,6 +1557,66 @@ module mrt_tb;
       group_finish(lane);
   endtask
 
+  // random resets of either domain in mixed traffic
+  task automatic test_soak();
+    string pool [7] = '{"width_256_height_1", "deep_6", "root_leaf", "width_3_height_4", "width_8_height_2",
+                        "extremes", "width_1_height_4"};
+    for (int round = 0; round < 7; round++) begin
+      int event_kind = round == 6 ? 2 : int'(ahb_draw(2));
+      for (int lane = 0; lane < LANES; lane++) begin
+        case_load(lane, pool[ahb_draw(7)]);
+        if (ahb_draw(2) == 0)
+          lane_settings(lane, 0, 0, 0, 0);
+        else
+          lane_settings(lane, int'(ahb_draw(40)), int'(ahb_draw(40)), int'(ahb_draw(10)), int'(ahb_draw(4)));
+        group_program(lane, 1'b0);
+      end
+      for (int lane = 0; lane < LANES; lane++)
+        group_start(lane);
+      repeat (100 + ahb_draw(1500)) @(posedge core_clk);
+
+      if (event_kind == 0) begin
+        real lead = 0.05 + real'(ahb_draw(100)) / 100.0;
+        $display("round %0d: core reset %0.2f ns ahead of an edge", round, lead);
+        @(posedge core_clk);
+        #(DRIVE_NS);
+        core_reset_assert(lead);
+        repeat (1 + ahb_draw(20)) @(posedge core_clk);
+        core_reset_release();
+        for (int lane = 0; lane < LANES; lane++)
+          orphan_inject(lane);
+        for (int lane = 0; lane < LANES; lane++)
+          while (orphan_offer[lane])
+            @(posedge core_clk);
+        repeat (8) @(posedge fab_clk);
+        for (int lane = 0; lane < LANES; lane++) begin
+          reg_check(lane, REG_STATUS, PROTOCOL_ERROR, "STATUS after core reset and an orphan");
+          reg_write(lane, REG_STATUS, CLEAR_ALL);
+        end
+      end else begin
+        int tile = int'(ahb_draw(LANES));
+        int delay = 1 + int'(ahb_draw(16));
+        int length = 1 + int'(ahb_draw(4));
+        int abandoned = ahb_post(1'b0, tile_address(tile, ahb_draw(2) == 0 ? REG_STATUS : REG_SIZE), '0,
+                                 EXPECT_ANY);
+        if (event_kind == 1) begin
+          $display("round %0d: fabric reset for %0d cycles, %0d cycles into a read of tile %0d", round, length,
+                   delay, tile);
+          fab_reset_after(abandoned, delay, length);
+          while (fab_rst_n !== 1'b0)
+            @(posedge fab_clk);
+        end
+        ahb_wait(abandoned);
+        for (int lane = 0; lane < LANES; lane++)
+          reg_check(lane, REG_SIZE, lane_size[lane], "SIZE during the group");
+        for (int lane = 0; lane < LANES; lane++)
+          group_finish(lane);
+      end
+    end
+    for (int lane = 0; lane < LANES; lane++)
+      lane_settings(lane, 0, 0, 0, 0);
+  endtask
+
   // ---------------------------------------------------------------------
   // Main
   // ---------------------------------------------------------------------
@@ -1535,7 +1624,8 @@ module mrt_tb;
   int watchdog_us = 0;
 
   initial begin
-    wait (watchdog_us > 0);
+    while (watchdog_us == 0)
+      #1;
     #(real'(watchdog_us) * 1000.0);
     fatal($sformatf("watchdog: %s did not finish within %0d us", test_name, watchdog_us));
   end
@@ -1567,10 +1657,15 @@ module mrt_tb;
       "core_reset": test_core_reset();
       "fab_reset": test_fab_reset();
       "range": test_range();
+      "soak": test_soak();
       default: fatal({"unknown test ", test_name});
     endcase
 
     repeat (20) @(posedge core_clk);
+    if (reset_ready_errors > 0) begin
+      error_count++;
+      $display("ERROR: HREADYOUT low or HRESP set at %0d fab_clk edges during fabric reset", reset_ready_errors);
+    end
     $display("%s: %0d errors, %0.1f us", test_name, error_count, $realtime / 1000.0);
     if (error_count == 0)
       $display("BENCH PASS");

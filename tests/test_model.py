@@ -370,6 +370,31 @@ def test_predictors_at_edges(predictor):
             assert found[position] == table[predictor], position
 
 
+# Neighbours (N, W, NW, NE, WW, NN, NEE) of every sample of IMAGE by the edge rules.
+NEIGHBOURS = {
+    (0, 0): (0, 0, 0, 0, 0, 0, 0),
+    (1, 0): (11, 11, 11, 11, 11, 11, 11),
+    (2, 0): (12, 12, 12, 12, 11, 12, 12),
+    (0, 1): (11, 11, 11, 12, 11, 11, 13),
+    (1, 1): (12, 21, 11, 13, 21, 12, 13),
+    (2, 1): (13, 22, 12, 13, 21, 13, 13),
+    (0, 2): (21, 21, 21, 22, 21, 11, 23),
+    (1, 2): (22, 31, 21, 23, 31, 12, 23),
+    (2, 2): (23, 32, 22, 23, 31, 13, 23),
+}
+
+
+def test_neighbours_at_edges():
+    _, result = encode_group(GroupHeader(3, 3), [leaf_word(0, 0)], IMAGE)
+    assert {(s.x, s.y): s.neighbours for s in result.samples} == NEIGHBOURS
+
+
+def test_predictor_13_rounding():
+    # numerators 176 and -152: exactly 11, and -9.5 truncated toward zero
+    assert model.predict(13, (10, 10, 10, 10, 18, 10, 10), 0) == 11
+    assert model.predict(13, (-10, -10, -10, -10, -10, -10, -10), 0) == -9
+
+
 def test_select_tie_takes_north():
     assert model.select(20, 10, 15) == 10
     assert model.select(20, 10, 14) == 20
@@ -430,6 +455,11 @@ def test_parameter_registers():
     assert params.packed() == 0x6666800739D50
     assert WeightedParameters.from_packed(params.packed()) == params
     assert WeightedParameters.from_registers(*params.registers()) == params
+    params = WeightedParameters(1, 2, 3, 4, 5, 6, 7, w=(8, 9, 10, 11))
+    assert params.registers() == (0x04030201, 0x00070605, 0x0000BA98)
+    assert params.packed() == (1 | 2 << 5 | 3 << 10 | 4 << 15 | 5 << 20 | 6 << 25 | 7 << 30
+                               | 8 << 35 | 9 << 39 | 10 << 43 | 11 << 47)
+    assert WeightedParameters.from_packed(params.packed()) == params
 
 
 # datapath widths of the specification

@@ -7,8 +7,7 @@ export PLATFORM        = asap7
 # Sources
 MRT_RTL_DIR ?= $(MRT_ROOT)/rtl
 export VERILOG_FILES = $(MRT_RTL_DIR)/mrt_pkg.sv \
-                       $(filter-out $(MRT_RTL_DIR)/mrt_pkg.sv $(MRT_RTL_DIR)/mrt_top.sv $(MRT_TOP_ONLY_FILES), \
-                         $(sort $(wildcard $(MRT_RTL_DIR)/*.sv)))
+                       $(filter-out $(MRT_RTL_DIR)/mrt_pkg.sv,$(sort $(wildcard $(MRT_RTL_DIR)/*.sv)))
 export SDC_FILE = $(MRT_ROOT)/constraints/mrt_tile.sdc
 export SYNTH_HDL_FRONTEND = slang
 
@@ -37,10 +36,12 @@ export MRT_PIN_LAYER_H  = M4
 export MRT_PIN_LAYER_V  = M5
 export MRT_ROW_BAND_UM  = 84
 
-# Unit regions, name:instance-prefix:x0:y0:x1:y1 in fractions of the core
-export MRT_REGIONS = window:u_window:0.0:0.32:1.0:0.68 \
-                     reconstruct:u_reconstruct:0.0:0.80:1.0:1.0 \
-                     walker:u_walker:0.50:0.36:1.0:0.64
+# Unit regions, name:instance-prefix:x:y:width with the centre and width in
+# fractions of the core
+export MRT_REGION_DENSITY = 0.62
+export MRT_REGIONS = window:u_window:0.38:0.5:0.76 \
+                     reconstruct:u_reconstruct:0.5:0.9:1.0 \
+                     walker:u_walker:0.88:0.5:0.24
 
 # Routing
 export MIN_ROUTING_LAYER = M1

@@ -108,34 +108,42 @@ if {$unplaced} {
 # Taps
 tapcell -distance 25 -tapcell_master $::env(TAP_CELL_NAME) -endcap_master $::env(TAP_CELL_NAME)
 
-# Unit regions. Each entry of MRT_REGIONS is name:instance-prefix:x0:y0:x1:y1
-# in fractions of the core. The regions are inclusive, so the unit's cells
-# stay inside while other cells may share the area.
+# Unit regions. Each entry of MRT_REGIONS is name:instance-prefix:x:y:width,
+# with the centre and the width in fractions of the core. The height follows
+# from the unit's cell area at MRT_REGION_DENSITY. The placer keeps other
+# cells out of a region, so the density must leave room outside it.
 set core [$block getCoreArea]
+set region_density $::env(MRT_REGION_DENSITY)
 set region_lines {}
 foreach entry $::env(MRT_REGIONS) {
-  lassign [split $entry :] name prefix x0 y0 x1 y1
+  lassign [split $entry :] name prefix centre_x centre_y width_fraction
   set members {}
+  set member_area 0.0
   foreach inst [$block getInsts] {
     if {[string match $prefix* [$inst getName]]} {
       lappend members $inst
+      set master [$inst getMaster]
+      set member_area [expr {$member_area + [$master getWidth] * double([$master getHeight])}]
     }
   }
   if {![llength $members]} {
     mrt_fail "region $name: no instance under $prefix"
   }
+  set width [expr {round($width_fraction * [$core dx])}]
+  set height [expr {round($member_area / $region_density / $width)}]
+  set x0 [expr {max([$core xMin], round([$core xMin] + $centre_x * [$core dx] - $width / 2.0))}]
+  set y0 [expr {max([$core yMin], round([$core yMin] + $centre_y * [$core dy] - $height / 2.0))}]
+  set x1 [expr {min([$core xMax], $x0 + $width)}]
+  set y1 [expr {min([$core yMax], $y0 + $height)}]
   set region [odb::dbRegion_create $block $name]
   $region setRegionType INCLUSIVE
-  set width [expr {[$core dx]}]
-  set height [expr {[$core dy]}]
-  odb::dbBox_create $region \
-    [expr {[$core xMin] + round($x0 * $width)}] [expr {[$core yMin] + round($y0 * $height)}] \
-    [expr {[$core xMin] + round($x1 * $width)}] [expr {[$core yMin] + round($y1 * $height)}]
+  odb::dbBox_create $region $x0 $y0 $x1 $y1
   set group [odb::dbGroup_create $region $name]
   foreach inst $members {
     $group addInst $inst
   }
-  lappend region_lines "region_$name [llength $members]"
+  lappend region_lines [format "region_%s %d cells, %.1f x %.1f um at (%.1f, %.1f)" $name [llength $members] \
+    [expr {($x1 - $x0) / double($dbu)}] [expr {($y1 - $y0) / double($dbu)}] [expr {$x0 / double($dbu)}] [expr {$y0 / double($dbu)}]]
 }
 
 write_db $out/$stage.odb

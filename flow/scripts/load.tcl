@@ -6,8 +6,10 @@ set out $::env(MRT_OUT)
 set stage $::env(MRT_STAGE)
 
 source $::env(PLATFORM_TCL)
-define_corners {*}$::env(CORNERS)
-foreach corner $::env(CORNERS) {
+# MRT_CORNER narrows a session to one corner, as the timing views need.
+set corners [expr {[info exists ::env(MRT_CORNER)] ? $::env(MRT_CORNER) : $::env(CORNERS)}]
+define_corners {*}$corners
+foreach corner $corners {
   foreach lib $::env([string toupper $corner]_LIB_FILES) {
     read_liberty -corner $corner $lib
   }

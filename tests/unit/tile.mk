@@ -1,6 +1,6 @@
 # Tile smoke test (Verilator)
 TILE_UNIT_DIR ?= $(BUILD)/unit/tile
-TILE_CASES ?= workload_0,deep_6,root_leaf,width_1_height_4,width_3_height_2,width_256_height_2,range_error,wp_overflow
+TILE_CASES ?= workload_0,deep_6,root_leaf,width_1_height_4,width_3_height_2,width_256_height_2,range_error,wp_overflow,reset_mid_group
 TILE_UNIT_SOURCES := rtl/mrt_pkg.sv rtl/mrt_clock_gate.sv rtl/mrt_wp_compress.sv \
   rtl/mrt_weighted_predictor.sv rtl/mrt_wp_error.sv rtl/mrt_tile_control.sv \
   rtl/mrt_window_file.sv rtl/mrt_property_unit.sv rtl/mrt_tree_walker.sv \

@@ -118,10 +118,12 @@ module tile_tb;
   int     done_pulses;
   bit     range_pulse_seen;
   bit     clear;
-  bit     sink_stall;
+  int     sink_ready_one_in;
   int     feeder_latency;
   int     residual_cycle [MAX_SAMPLES];
   int     reply_countdown;
+  bit     orphan;
+  bit     hold_lanes;
   logic [COLUMN_W-1:0] written_back [$];
 
   function automatic void fail(string message);
@@ -167,6 +169,10 @@ module tile_tb;
           res_data <= symbols[residuals];
         end
       end
+      if (orphan) begin
+        res_valid <= 1'b1;
+        res_data <= 32'd5;
+      end
       if (res_valid && res_ready) begin
         residual_cycle[residuals] <= cycle;
         residuals <= residuals + 1;
@@ -176,8 +182,8 @@ module tile_tb;
   end
 
   // row feeder: the k-th word read is the k-th word written back
-  logic [COLUMN_W-1:0] feed_pipe [8];
-  logic [7:0]          feed_valid;
+  logic [COLUMN_W-1:0] feed_pipe [32];
+  logic [31:0]         feed_valid;
 
   always @(posedge core_clk) begin
     int next_credits;
@@ -212,7 +218,7 @@ module tile_tb;
         words_out <= words_out + 1;
       end
       feed_valid <= feed_valid << 1;
-      for (int i = 7; i > 0; i--) begin
+      for (int i = 31; i > 0; i--) begin
         feed_pipe[i] <= feed_pipe[i-1];
       end
       if (next_credits > 0 && written_back.size() > 0 && !row_out_valid) begin
@@ -238,7 +244,7 @@ module tile_tb;
       range_pulse_seen <= 1'b0;
       smp_ready <= 1'b1;
     end else begin
-      smp_ready <= sink_stall ? ($urandom_range(3) == 0) : 1'b1;
+      smp_ready <= !hold_lanes && ($urandom_range(sink_ready_one_in - 1) == 0);
       if (smp_valid && smp_ready) begin
         if (samples >= sample_count) begin
           fail("sample beyond the last one");
@@ -393,6 +399,64 @@ module tile_tb;
     pass = (errors == 0);
   endtask
 
+  // Core reset in the middle of a group: every valid, ready and status
+  // output is low one edge later, an orphan residual offered in the first
+  // cycle after release is dropped with PROTOCOL_ERROR, and a group started
+  // right after runs clean.
+  task automatic run_reset(string directory, output bit pass);
+    bit group_pass;
+    errors = 0;
+    pass = 1'b0;
+    if (!load_case({directory, "/workload_0.hex"})) begin
+      return;
+    end
+    @(negedge core_clk);
+    clear = 1'b1;
+    @(negedge core_clk);
+    clear = 1'b0;
+    cfg_start = 1'b1;
+    @(negedge core_clk);
+    cfg_start = 1'b0;
+    while (residuals < 40) begin
+      @(negedge core_clk);
+    end
+
+    // stall both lanes so that their valids are high when reset asserts
+    hold_lanes = 1'b1;
+    ctx_ready = 1'b0;
+    while (!(ctx_valid && smp_valid)) begin
+      @(negedge core_clk);
+    end
+    core_rst_n = 1'b0;
+    @(negedge core_clk);
+    hold_lanes = 1'b0;
+    ctx_ready = 1'b1;
+    for (int i = 0; i < 6; i++) begin
+      if (ctx_valid || res_ready || smp_valid || row_credit || row_out_valid || node_read ||
+          cfg_busy || cfg_done || cfg_range_error || cfg_protocol_error) begin
+        fail($sformatf("output high %0d cycles into reset", i + 1));
+      end
+      @(negedge core_clk);
+    end
+    core_rst_n = 1'b1;
+    orphan = 1'b1;
+    @(negedge core_clk);
+    orphan = 1'b0;
+    if (!res_ready || !res_valid) begin
+      fail("no residual handshake in the first cycle after reset");
+    end
+    repeat (4) @(negedge core_clk);
+    if (protocol_pulses != 1) begin
+      fail($sformatf("%0d PROTOCOL_ERROR pulses for the orphan residual", protocol_pulses));
+    end
+    if (ctx_valid || smp_valid || cfg_busy) begin
+      fail("tile active after reset without a start");
+    end
+    pass = (errors == 0);
+    run_case("workload_0", directory, group_pass);
+    pass = pass && group_pass;
+  endtask
+
   // main
 
   initial begin
@@ -409,7 +473,8 @@ module tile_tb;
     cfg_start = 1'b0;
     ctx_ready = 1'b1;
     clear = 1'b0;
-    sink_stall = 1'b0;
+    orphan = 1'b0;
+    hold_lanes = 1'b0;
     errors = 0;
     if (!$value$plusargs("cases=%s", case_list)) begin
       case_list = "workload_0";
@@ -417,8 +482,8 @@ module tile_tb;
     if (!$value$plusargs("case_dir=%s", directory)) begin
       directory = "tests/cases";
     end
-    if ($test$plusargs("sink_stall")) begin
-      sink_stall = 1'b1;
+    if (!$value$plusargs("sink_ready_one_in=%d", sink_ready_one_in)) begin
+      sink_ready_one_in = 1;
     end
     if (!$value$plusargs("feeder_latency=%d", feeder_latency)) begin
       feeder_latency = 3;
@@ -432,7 +497,11 @@ module tile_tb;
     for (int i = 0; i <= case_list.len(); i++) begin
       if (i == case_list.len() || case_list[i] == ",") begin
         if (name.len() != 0) begin
-          run_case(name, directory, pass);
+          if (name == "reset_mid_group") begin
+            run_reset(directory, pass);
+          end else begin
+            run_case(name, directory, pass);
+          end
           if (pass) begin
             passed++;
           end else begin

@@ -1,4 +1,4 @@
-// Smoke test of mrt_top: AHB slave, crossing, configuration bus, feeders and resets
+// Smoke test of mrt_top with the real tile or a stand-in
 `timescale 1ps / 100fs
 
 module top_tb;
@@ -225,6 +225,23 @@ module top_tb;
     end
   end
 
+  // core-side length of an access, from the request edge to the acknowledge
+  int core_count = 0;
+  int last_core_cycles = 0;
+  logic ack_seen = 1'b0;
+
+  always @(posedge core_clk) begin
+    if (dut.u_cfg_bridge.bus_req_valid) begin
+      core_count <= 1;
+    end else begin
+      core_count <= core_count + 1;
+    end
+    ack_seen <= dut.u_cfg_bridge.core_ack;
+    if (dut.u_cfg_bridge.core_ack && !ack_seen) begin
+      last_core_cycles <= core_count;
+    end
+  end
+
   // AHB master
   // Every task starts and ends at a falling edge of fab_clk. last_cycles is
   // the count of fab_clk edges from the address phase to the last edge of
@@ -235,6 +252,7 @@ module top_tb;
                             input logic [31:0] wdata, output logic [31:0] rdata, output bit error);
     bit first_error_cycle;
     int cycles;
+    check(ahb_hreadyout, "HREADYOUT high when idle");
     ahb_hsel = 1'b1;
     ahb_htrans = 2'b10;
     ahb_haddr = addr;
@@ -398,6 +416,9 @@ module top_tb;
   int cycles_tile7_read;
   int cycles_busy_error;
   int cycles_local_error;
+  int core_tile0_read;
+  int core_tile7_read;
+  int core_tile7_node_read;
 
   initial begin
     logic [31:0] rdata;
@@ -469,9 +490,16 @@ module top_tb;
     cycles_tile0_write = last_cycles;
     read_word(0, SIZE, 32'h0001_0002, 1'b0);
     cycles_tile0_read = last_cycles;
+    core_tile0_read = last_core_cycles;
     write_word(7, SIZE, 32'h0001_0002, 1'b0);
     read_word(7, SIZE, 32'h0001_0002, 1'b0);
     cycles_tile7_read = last_cycles;
+    core_tile7_read = last_core_cycles;
+    write_node(7, 20, 64'h7070_0020_0707_0020);
+    read_word(7, 16'(8 * 20 + 4), 32'h7070_0020, 1'b0);
+    core_tile7_node_read = last_core_cycles;
+    check(core_tile0_read == 5 && core_tile7_read == 11 && core_tile7_node_read == 12,
+          $sformatf("core-side cycles %0d, %0d, %0d", core_tile0_read, core_tile7_read, core_tile7_node_read));
 
     // half writes of node words
     $display("%0t: %s", $time, "half writes of node words");
@@ -553,9 +581,12 @@ module top_tb;
 
     // fabric reset while a write is pending, at several phases of the handshake
     $display("%0t: %s", $time, "fabric reset while a write is pending, at several phases of the handshake");
+    start_group(1, 6, 3);
     for (int delay = 0; delay < 12; delay += 2) begin
       fabric_reset_during_write(delay, delay == 4);
     end
+    wait_done(1);
+    check_group(1, 6, 3);
 
     // core reset in mid-traffic, with a context outstanding on lane 2
     $display("%0t: %s", $time, "core reset in mid-traffic, with a context outstanding on lane 2");
@@ -563,23 +594,36 @@ module top_tb;
       logic [31:0] pending_rdata;
       bit pending_error;
       bit pending_done;
+      bit access_started;
       start_group(2, 8, 4);
       pending_done = 1'b0;
+      access_started = 1'b0;
       fork
         begin
-          wait (residual_count[2] >= 5);
-          @(negedge fab_clk);
+          wait (access_started);
           ahb_access(1'b0, {3'd7, SIZE[12:0]}, 3'd2, 32'h0, pending_rdata, pending_error);
           pending_done = 1'b1;
         end
         begin
+          // Hold a context on lane 2, start the access, then let the
+          // context through and reset before its residual arrives.
+          wait (residual_count[2] >= 6);
+          pause[2] = 1'b1;
           do begin
             @(posedge core_clk);
-          end while (!(ctx_valid[2] && ctx_ready[2] && residual_count[2] >= 6));
+          end while (!(ctx_valid[2] && !ctx_ready[2]));
+          @(negedge fab_clk);
+          access_started = 1'b1;
+          repeat (3) @(negedge fab_clk);
+          pause[2] = 1'b0;
+          do begin
+            @(posedge core_clk);
+          end while (!(ctx_valid[2] && ctx_ready[2]));
           #(CORE_HALF * 2 - 100);
           core_rst_n = 1'b0;
           #(50);
           check(ctx_valid == '0 && res_ready == '0 && smp_valid == '0, "lane ports close as core reset asserts");
+          check(!pending_done, "access still pending when core reset asserts");
         end
       join
       check(pending_error, "access pending at core reset ends with ERROR");
@@ -630,6 +674,8 @@ module top_tb;
 
     $display("response times in fab_clk cycles: tile 0 write %0d, tile 0 read %0d, node read %0d, tile 7 read %0d, busy ERROR %0d, size ERROR %0d",
              cycles_tile0_write, cycles_tile0_read, cycles_tile0_node_read, cycles_tile7_read, cycles_busy_error, cycles_local_error);
+    $display("core side in core_clk cycles: tile 0 read %0d, tile 7 read %0d, tile 7 node read %0d",
+             core_tile0_read, core_tile7_read, core_tile7_node_read);
     finish_run();
   end
 

@@ -1,0 +1,112 @@
+# mrt_top constraints, times in ps and loads in fF
+
+if {[info exists ::SIGNOFF_MODE]} {
+  set mode $::SIGNOFF_MODE
+} elseif {[info exists ::env(SIGNOFF_MODE)]} {
+  set mode $::env(SIGNOFF_MODE)
+} else {
+  set mode func
+}
+set flow [expr {[info exists ::env(MRT_FLOW)] && $::env(MRT_FLOW) eq "1"}]
+
+# core_clk
+set core_period [expr {$mode eq "shift" ? 10000 : 1111}]
+create_clock -name core_clk -period $core_period [get_ports core_clk]
+set_clock_uncertainty -setup 30 [get_clocks core_clk]
+set_clock_uncertainty -hold 8 [get_clocks core_clk]
+
+# fab_clk
+set fab_period [expr {$mode eq "shift" ? 10000 : 2500}]
+create_clock -name fab_clk -period $fab_period [get_ports fab_clk]
+set_clock_uncertainty -setup 75 [get_clocks fab_clk]
+set_clock_uncertainty -hold 8 [get_clocks fab_clk]
+
+# Test mode pins
+if {$flow} {
+  # The flow leaves scan_en and scan_mode free so that hold on the shift
+  # paths is repaired along with the functional paths.
+} elseif {$mode eq "shift"} {
+  # Shift mode: every scan flop takes SI, every clock gate is open and the
+  # core reset synchronizer is bypassed.
+  set_case_analysis 1 [get_ports scan_en]
+  set_case_analysis 1 [get_ports scan_mode]
+} else {
+  # Functional mode: scan is off and the core reset goes through its synchronizer.
+  set_case_analysis 0 [get_ports scan_en]
+  set_case_analysis 0 [get_ports scan_mode]
+}
+
+# On-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# The SRAMs have only a typical view, so they get twice the usual derate.
+set srams [get_lib_cells {*/fakeram_256x128 */fakeram_256x64}]
+set_timing_derate -early 0.90 -cell_delay $srams
+set_timing_derate -late 1.10 -cell_delay $srams
+set_timing_derate -early 0.90 -cell_check $srams
+set_timing_derate -late 1.10 -cell_check $srams
+
+# Drivers and loads
+proc mrt_ports {direction patterns} {
+  get_ports -quiet -filter "direction == $direction" $patterns
+}
+
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [get_ports {core_clk fab_clk}]
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
+set_load 4 [mrt_ports output {ctx_* res_* smp_* scan_*}]
+set_load 10 [mrt_ports output ahb_*]
+
+source /opt/signoff/sdc.tcl
+set core_arrival [at_mean_arrival core_clk]
+set fab_arrival [at_mean_arrival fab_clk]
+
+# Decoder lanes, north edge
+set_input_delay {*}$core_arrival -max 555 [mrt_ports input {ctx_* res_*}]
+set_input_delay {*}$core_arrival -min 0 [mrt_ports input {ctx_* res_*}]
+set_output_delay {*}$core_arrival -max 555 [mrt_ports output {ctx_* res_*}]
+set_output_delay {*}$core_arrival -min 0 [mrt_ports output {ctx_* res_*}]
+
+# Inverse-transform lanes, south edge
+set_input_delay {*}$core_arrival -max 445 [mrt_ports input smp_*]
+set_input_delay {*}$core_arrival -min 0 [mrt_ports input smp_*]
+set_output_delay {*}$core_arrival -max 445 [mrt_ports output smp_*]
+set_output_delay {*}$core_arrival -min 0 [mrt_ports output smp_*]
+
+# AHB-Lite and its reset, west edge
+set_input_delay {*}$fab_arrival -max 1250 [mrt_ports input {ahb_* fab_rst_n}]
+set_input_delay {*}$fab_arrival -min 0 [mrt_ports input {ahb_* fab_rst_n}]
+set_output_delay {*}$fab_arrival -max 1250 [mrt_ports output ahb_*]
+set_output_delay {*}$fab_arrival -min 0 [mrt_ports output ahb_*]
+
+# Scan ports
+if {$flow || $mode eq "shift"} {
+  set scan_delay [expr {round(0.25 * $core_period)}]
+  set_input_delay {*}$core_arrival -max $scan_delay [mrt_ports input scan_in*]
+  set_input_delay {*}$core_arrival -min 0 [mrt_ports input scan_in*]
+  set_output_delay {*}$core_arrival -max $scan_delay [mrt_ports output scan_out*]
+  set_output_delay {*}$core_arrival -min 0 [mrt_ports output scan_out*]
+}
+if {$flow} {
+  set_input_delay {*}$core_arrival -max 200 [get_ports {scan_en scan_mode}]
+  set_input_delay {*}$core_arrival -min 0 [get_ports {scan_en scan_mode}]
+}
+
+# Core reset. core_rst_n asserts asynchronously at the synchronizer and is
+# released through it, so it has no clock of its own. Its paths are bounded
+# to one core period and carry no hold check. With scan_mode high it also
+# reaches the lane outputs through the bypass, which the bound covers.
+set_max_delay $core_period -ignore_clock_latency -from [get_ports core_rst_n]
+set_false_path -hold -from [get_ports core_rst_n]
+
+# Clock crossings. The AHB request and acknowledge cross through two-flop
+# synchronizers, and the address, data and response words are held stable by
+# the four-phase handshake until the far side has sampled them. Each crossing
+# is bounded to one core period, which is shorter than the two synchronizer
+# cycles that pass before the held words are used, and has no hold check.
+set_max_delay 1111 -ignore_clock_latency -from [get_clocks fab_clk] -to [get_clocks core_clk]
+set_false_path -hold -from [get_clocks fab_clk] -to [get_clocks core_clk]
+set_max_delay 1111 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks fab_clk]
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks fab_clk]

@@ -1,0 +1,74 @@
+# Placement repair and legalization
+
+source [file join [file dirname [info script]] load.tcl]
+
+set block [ord::get_db_block]
+estimate_parasitics -placement
+
+repair_design
+
+detailed_placement
+estimate_parasitics -placement
+
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100
+
+detailed_placement
+optimize_mirroring
+sta::redirect_string_begin
+check_placement -verbose
+set text [sta::redirect_string_end]
+puts -nonewline $text
+if {[regexp {(\d+) .*violations} $text]} {
+  mrt_fail "illegal placement: $text"
+}
+estimate_parasitics -placement
+
+# Figures at the slow corner with ideal clocks
+set setup_wns [sta::worst_slack -max -scene slow]
+set setup_tns [sta::total_negative_slack -max -scene slow]
+set hold_wns [sta::worst_slack -min -scene fast]
+
+set cells 0
+set slvt 0
+set flops 0
+set scan_flops 0
+set area 0.0
+set dbu [$block getDbUnitsPerMicron]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [string match TAPCELL* [$master getName]]} continue
+  incr cells
+  set area [expr {$area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+  if {[string match *_ASAP7_75t_SL [$master getName]]} {
+    incr slvt
+  }
+  if {[$master isSequential] && ![string match ICG* [$master getName]]} {
+    incr flops
+    if {[string match SDF* [$master getName]]} {
+      incr scan_flops
+    }
+  }
+}
+set core [$block getCoreArea]
+set core_area [expr {[$core dx] * [$core dy] / double($dbu * $dbu)}]
+set tap_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[string match TAPCELL* [$master getName]] || [$master isBlock]} {
+    set tap_area [expr {$tap_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+  }
+}
+
+write_db $out/$stage.odb
+write_verilog $out/$stage.v
+report_checks -path_delay max -scenes slow -group_path_count 20 -fields {fanout capacitance slew} -digits 1 > $out/${stage}_paths.rpt
+mrt_write_report $out/$stage.rpt [list \
+  "setup_wns_ss_ps [format %.1f $setup_wns]" \
+  "setup_tns_ss_ps [format %.1f $setup_tns]" \
+  "hold_wns_ff_ps [format %.1f $hold_wns]" \
+  "cells $cells" \
+  "flops $flops" \
+  "scan_flops $scan_flops" \
+  "cell_area_um2 [format %.1f $area]" \
+  "utilization_pct [format %.1f [expr {100 * ($area + $tap_area) / $core_area}]]" \
+  "slvt_pct [format %.1f [expr {100.0 * $slvt / $cells}]]"]
