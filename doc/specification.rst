@@ -176,7 +176,7 @@ Properties
      - W
      - 16 bits signed
    * - 8
-     - W - P9', where P9' is property 9 of sample ``(x-1, y)``, and 0 at ``x = 0``
+     - W - P9', where P9' is property 9 of sample ``(x-1, y)`` (at ``x = 0`` P9' is 0, so property 8 is W)
      - -131070 to 131070
    * - 9
      - W + N - NW
@@ -208,7 +208,8 @@ value ``s`` it goes to the left child if property ``p`` is greater than
 ``s``, else to the right child, which is the node after the left child.
 Every property is compared with the 32-bit split value exactly. At a leaf
 it takes the context, the predictor ``k``, the multiplier ``m`` and the
-offset ``o``. Software must load a tree without cycles; a walk that never
+offset ``o``. The right child of a node whose left child is 255 is node 0,
+since the index has eight bits. Software must load a tree without cycles; a walk that never
 reaches a leaf holds the tile busy until a core reset.
 
 Predictors
@@ -344,10 +345,43 @@ clamp acts, ``pred3`` lies between two samples and ``abs(t) < 2^19``, which
 needs 20 bits. Where the clamp is skipped (``tN``, ``tW`` and ``tNW`` share
 a sign, zero counting as positive, and are not all equal), ``pred3`` is a
 blend of ``q1`` to ``q3``, which grow with the true errors of the row above
-by up to ``3 * 31 / 32`` per row. No fixed width bounds them. With ``p1`` to ``p3d`` at 31, ``p3e`` at 0,
-weights ``0, 0, 0, 15`` and rows alternating between -32768 and 32767, the
-true error needs 23 bits after two rows and keeps growing. The test case
-``wp_overflow`` drives the tile into this state.
+by up to ``3 * 31 / 32`` per row. No fixed width bounds them. The test case ``wp_overflow`` sets ``p1`` to
+``p3d`` to 31, ``p3e`` to 0 and the weights to ``0, 0, 0, 15``, with rows
+alternating between -32768 and 32767. The largest values per row, as the
+model computes them before the field check, are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Row
+     - ``abs(t)`` in eighths
+     - ``e1``
+     - ``e2``
+     - ``e3``
+   * - 0
+     - 262,144 (20 bits)
+     - 32,768
+     - 32,768
+     - 32,768
+   * - 1
+     - 1,032,183 (21 bits)
+     - 97,279
+     - 129,023
+     - 129,023
+   * - 2
+     - 524,280 (20 bits)
+     - 254,013
+     - 315,517
+     - 442,491 (19 bits)
+   * - 3
+     - 2,555,865 (23 bits)
+     - 192,509
+     - 192,509
+     - 319,483
+
+The sub-error fields overflow first, in row 2. Since ``pred3`` is a blend
+of the sub-predictions, a true error that overflows its 24 bits always comes
+with a sub-error that overflows its 18.
 The widths therefore hold every error of ordinary content (``e_i`` up to
 2^18 - 1 is a miss of 262,143 samples, ``t`` up to 2^23 eighths one of
 2^20 samples), and the check catches the rest. Four 18-bit fields and one

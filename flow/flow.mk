@@ -7,7 +7,8 @@ FLOW_HOME ?= /opt/orfs/flow
 MRT_FLOW_DIR    = $(MRT_ROOT)/flow
 MRT_SCRIPTS     = $(MRT_FLOW_DIR)/scripts
 MRT_TIMEOUT     ?= 7200
-MRT_OPENROAD    = timeout $(MRT_TIMEOUT) openroad -exit -no_init -no_splash -threads 8
+MRT_THREADS     ?= 8
+MRT_OPENROAD    = timeout $(MRT_TIMEOUT) openroad -exit -no_init -no_splash -threads $(MRT_THREADS)
 
 # $(call mrt_run,OUT_DIR,STAGE,SCRIPT)
 mrt_run = MRT_STAGE=$(2) $(MRT_OPENROAD) -log $(1)/$(2).log $(MRT_SCRIPTS)/$(3)
@@ -118,3 +119,69 @@ $(TILE_DIR)/4_abstract.hash: $(TILE_DIR)/3_place.odb FORCE
 $(TILE_VIEWS) &: $(TILE_DIR)/4_abstract.hash
 	$(TILE_ENV) MRT_ABSTRACT=1 MRT_CORNER=slow MRT_INPUT=$(TILE_DIR)/3_place.odb $(call mrt_run,$(TILE_DIR),4_abstract_slow,abstract.tcl)
 	$(TILE_ENV) MRT_ABSTRACT=1 MRT_CORNER=fast MRT_INPUT=$(TILE_DIR)/3_place.odb $(call mrt_run,$(TILE_DIR),4_abstract_fast,abstract.tcl)
+
+# ---------------------------------------------------------------- top
+TOP_DIR    = $(MRT_BUILD)/mrt_top
+TOP_CONFIG = $(MRT_FLOW_DIR)/mrt_top/config.mk
+TOP_SDC    = $(MRT_ROOT)/constraints/mrt_top.sdc
+TOP_ORFS   = $(TOP_DIR)/orfs/results/asap7/mrt_top/base
+TOP_VARS   = $(TOP_DIR)/orfs/objects/asap7/mrt_top/base/vars.tcl
+TOP_STAGE_FILES = $(MRT_SCRIPTS)/load.tcl $(MRT_SCRIPTS)/checks.tcl $(TOP_SDC) $(TOP_CONFIG) $(TOP_VARS)
+TOP_ENV    = MRT_ROOT=$(MRT_ROOT) MRT_VARS=$(TOP_VARS) MRT_OUT=$(TOP_DIR) MRT_SDC=$(TOP_SDC) MRT_FLOW=1
+
+.PHONY: top-synth top-scan top-floorplan top-pdn top-global-place top-place
+
+top-synth: $(TOP_DIR)/1_synth.v
+top-scan: $(TOP_DIR)/2_1_scan.odb
+top-floorplan: $(TOP_DIR)/2_2_floorplan.odb
+top-pdn: $(TOP_DIR)/2_3_pdn.odb
+top-global-place: $(TOP_DIR)/3_1_global_place.odb
+top-place: $(TOP_DIR)/3_place.odb
+
+$(TOP_DIR)/0_vars.hash: FORCE
+	$(call mrt_hash,$@,$(TOP_CONFIG),$(MRT_DONT_USE) $(MRT_RTL_DIR))
+
+$(TOP_VARS): $(TOP_DIR)/0_vars.hash
+	rm -f $(TOP_VARS)
+	$(call mrt_orfs,mrt_top,vars)
+
+$(TOP_DIR)/1_synth.hash: $(TOP_VARS) FORCE
+	@grep -E '$(MRT_SYNTH_VARS)' $(TOP_VARS) > $(TOP_DIR)/1_synth.vars
+	$(call mrt_hash,$@,$(MRT_RTL_FILES) $(TOP_DIR)/1_synth.vars,)
+
+$(TOP_DIR)/1_synth.v: $(TOP_DIR)/1_synth.hash
+	$(call mrt_orfs,mrt_top,do-yosys-canonicalize do-yosys)
+	cp $(TOP_ORFS)/1_2_yosys.v $@
+	cp $(TOP_DIR)/orfs/reports/asap7/mrt_top/base/synth_stat.txt $(TOP_DIR)/1_synth.rpt
+
+# The top reads the tile views from the scan stage on, when the netlist is
+# first linked.
+$(TOP_DIR)/2_1_scan.hash: $(TOP_DIR)/1_synth.v $(TILE_VIEWS) FORCE
+	$(call mrt_hash,$@,$< $(TILE_VIEWS) $(TOP_STAGE_FILES) $(MRT_SCRIPTS)/scan_swap.tcl,)
+
+$(TOP_DIR)/2_1_scan.odb: $(TOP_DIR)/2_1_scan.hash
+	$(TOP_ENV) MRT_INPUT=$(TOP_DIR)/1_synth.v $(call mrt_run,$(TOP_DIR),2_1_scan,scan_swap.tcl)
+
+$(TOP_DIR)/2_2_floorplan.hash: $(TOP_DIR)/2_1_scan.odb FORCE
+	$(call mrt_hash,$@,$< $(TOP_STAGE_FILES) $(MRT_SCRIPTS)/top_floorplan.tcl,)
+
+$(TOP_DIR)/2_2_floorplan.odb: $(TOP_DIR)/2_2_floorplan.hash
+	$(TOP_ENV) MRT_INPUT=$(TOP_DIR)/2_1_scan.odb $(call mrt_run,$(TOP_DIR),2_2_floorplan,top_floorplan.tcl)
+
+$(TOP_DIR)/2_3_pdn.hash: $(TOP_DIR)/2_2_floorplan.odb FORCE
+	$(call mrt_hash,$@,$< $(TOP_STAGE_FILES) $(MRT_SCRIPTS)/top_pdn.tcl,)
+
+$(TOP_DIR)/2_3_pdn.odb: $(TOP_DIR)/2_3_pdn.hash
+	$(TOP_ENV) MRT_INPUT=$(TOP_DIR)/2_2_floorplan.odb $(call mrt_run,$(TOP_DIR),2_3_pdn,top_pdn.tcl)
+
+$(TOP_DIR)/3_1_global_place.hash: $(TOP_DIR)/2_3_pdn.odb FORCE
+	$(call mrt_hash,$@,$< $(TOP_STAGE_FILES) $(MRT_SCRIPTS)/global_place.tcl,)
+
+$(TOP_DIR)/3_1_global_place.odb: $(TOP_DIR)/3_1_global_place.hash
+	$(TOP_ENV) MRT_INPUT=$(TOP_DIR)/2_3_pdn.odb $(call mrt_run,$(TOP_DIR),3_1_global_place,global_place.tcl)
+
+$(TOP_DIR)/3_place.hash: $(TOP_DIR)/3_1_global_place.odb FORCE
+	$(call mrt_hash,$@,$< $(TOP_STAGE_FILES) $(MRT_SCRIPTS)/place.tcl,)
+
+$(TOP_DIR)/3_place.odb: $(TOP_DIR)/3_place.hash
+	$(TOP_ENV) MRT_INPUT=$(TOP_DIR)/3_1_global_place.odb $(call mrt_run,$(TOP_DIR),3_place,place.tcl)

@@ -2,6 +2,7 @@
 """Writes the committed test cases under tests/cases."""
 
 import argparse
+import itertools
 import random
 import sys
 from dataclasses import replace
@@ -116,7 +117,10 @@ def junk_true_error(rng):
 def with_junk(rng, inputs):
     """Fill every term that the edge rules remove with nonzero junk."""
     terms = {}
-    junk_errors = lambda: tuple(junk_error(rng) for _ in range(4))  # noqa: E731
+
+    def junk_errors():
+        return tuple(junk_error(rng) for _ in range(4))
+
     if inputs.first_row:
         terms.update(error_n=junk_errors(), error_nw=junk_errors(), error_ne=junk_errors(),
                      true_n=junk_true_error(rng), true_nw=junk_true_error(rng),
@@ -343,6 +347,7 @@ def wp_unit_vectors(output):
     write_words(output / "wp_unit.hex", lines)
     return len(vectors), overflow_count
 
+
 # group cases
 
 MAGIC = 0x4D525431
@@ -409,7 +414,7 @@ def picture(rng, width, height, base, amplitude, noise):
 
 def exact_samples(header, image):
     """Rebuild image exactly with a bare leaf, giving each sample's properties and neighbours."""
-    symbols, result = encode_group(header, [leaf_word(0, 0)], image)
+    _, result = encode_group(header, [leaf_word(0, 0)], image)
     return result.samples
 
 
@@ -480,7 +485,8 @@ def workload(index):
         leaves.append((16 * index + leaf, (leaf + 3 * index) % 14, multiplier))
     nodes = fitted_tree(header, image, decisions, leaves)
     symbols = encode_with(header, nodes, follow(image))
-    description = f"depth-4 tree, weighted predictor {WORKLOAD_PARAMETERS[index].registers()}"
+    registers = " ".join(word(value) for value in header.weighted.registers())
+    description = f"depth-4 tree, WP0 to WP2 {registers}"
     return header, nodes, symbols, description
 
 
@@ -492,7 +498,6 @@ def deep_6():
 
     # A chain of six decisions, each sending about 95% of its samples left.
     chain = (3, 4, 9, 5, 13, 15)
-    nodes = []
     members = samples
     decision_indices = [0, 1, 3, 5, 7, 9]
     words = {}
@@ -597,11 +602,10 @@ def extremes():
         leaf_word(255, 4, multiplier=32768, offset=-(1 << 31) + 1),
     ]
     special = (0, 1, 0xFFFFFFFF, 0xFFFFFFFE)
-    pattern = []
+    steps = itertools.count()
 
     def choose(state):
-        step = len(pattern)
-        pattern.append(step)
+        step = next(steps)
         if step % 7 < 4:
             return special[step % 7]
         target = (SAMPLE_MIN, SAMPLE_MAX, rng.randrange(SAMPLE_MIN, SAMPLE_MAX + 1))[step % 7 - 4]

@@ -1,4 +1,7 @@
-"""Bit-exact reference model of one Minelauva-MRT tile rebuilding one group."""
+"""Bit-exact reference model of one Minelauva-MRT tile rebuilding one group.
+
+Arithmetic as in ISO/IEC 18181-1, modular sub-bitstream.
+"""
 
 from dataclasses import dataclass, field
 
@@ -14,7 +17,6 @@ STATUS_RANGE_ERROR = 1 << 2
 DIVISION_TABLE = tuple((1 << 24) // (n + 1) for n in range(64))
 
 PROPERTY_COUNT = 16
-PREDICTOR_WEIGHTED = 6
 
 
 # integer helpers
@@ -630,6 +632,17 @@ def decode_group(header, node_words, symbols):
         result.samples.append(decoder.finish_sample(symbol))
     result.status = decoder.status
     return result
+
+
+def rebuild_group(registers, node_words, symbols):
+    """Rebuild a group from the six header registers SIZE, CHANNEL, STREAM, WP0, WP1, WP2.
+
+    Returns a list of (context, sample, range_error) for the samples in
+    raster order, and the STATUS bits that the group leaves set.
+    """
+    result = decode_group(GroupHeader.from_registers(*registers), node_words, symbols)
+    samples = [(sample.context, sample.sample, sample.range_error) for sample in result.samples]
+    return samples, result.status
 
 
 def choose_residual(target, leaf, prediction):

@@ -209,8 +209,8 @@ module mrt_weighted_predictor
   assign true_w = s0_first_col ? '0 : s0_terr_w;
   assign sign_mix = (true_n ^ true_w) | (true_n ^ true_nw);
 
-  logic signed [25:0] s1_neg_sum_1;
-  logic signed [25:0] s1_neg_sum_2;
+  logic signed [25:0] s1_true_sum_1;
+  logic signed [25:0] s1_true_sum_2;
   logic signed [TRUE_ERROR_W-1:0] s1_true_n;
   logic signed [TRUE_ERROR_W-1:0] s1_true_nw;
   logic signed [TRUE_ERROR_W-1:0] s1_true_ne;
@@ -223,8 +223,8 @@ module mrt_weighted_predictor
   logic s1_keep;
 
   always_ff @(posedge stage_clk[1]) begin
-    s1_neg_sum_1 <= -(26'(true_w) + 26'(true_n) + 26'(true_ne));
-    s1_neg_sum_2 <= -(26'(true_w) + 26'(true_n) + 26'(true_nw));
+    s1_true_sum_1 <= 26'(true_w) + 26'(true_n) + 26'(true_ne);
+    s1_true_sum_2 <= 26'(true_w) + 26'(true_n) + 26'(true_nw);
     s1_true_n <= true_n;
     s1_true_nw <= true_nw;
     s1_true_ne <= true_ne;
@@ -298,10 +298,10 @@ module mrt_weighted_predictor
 
   // Stage 2: q1, q2 and the q3 tree
   //
-  // q = base - ((x * p) >> 5) is formed as (32 * base + 31 - x * p) >> 5, with
-  // -x taken in stage 1, so that one carry-propagate add gives it. Signed rows
-  // have their sign bit inverted and the sign extensions gathered into one
-  // constant row.
+  // q = base - ((x * p) >> 5) is formed as (32 * base + 31 - x * p) >> 5, and
+  // -x * p as ~x * p + p, so that one carry-propagate add gives it. Signed
+  // rows have their sign bit inverted and the sign extensions gathered into
+  // one constant row.
 
   localparam int Q12_W = 32;
   localparam int Q3_W = 33;
@@ -310,8 +310,8 @@ module mrt_weighted_predictor
   localparam logic [Q3_W-1:0] Q3_CONSTANT =
     Q3_W'(-(64'd3 * (64'd31 << 23)) - (64'd2 * (64'd31 << 19)) - (64'd1 << 23));
 
-  logic [6:0][Q12_W-1:0] q1_rows;
-  logic [6:0][Q12_W-1:0] q2_rows;
+  logic [7:0][Q12_W-1:0] q1_rows;
+  logic [7:0][Q12_W-1:0] q2_rows;
   logic [27:0][Q3_W-1:0] q3_rows;
 
   for (genvar j = 0; j < 5; j++) begin : g_q_rows
@@ -323,12 +323,12 @@ module mrt_weighted_predictor
     logic [16:0] row_north;
     logic [16:0] row_west;
 
-    assign row_1 = p1[j] ? s1_neg_sum_1 : '0;
-    assign row_2 = p2[j] ? s1_neg_sum_2 : '0;
+    assign row_1 = p1[j] ? ~s1_true_sum_1 : '0;
+    assign row_2 = p2[j] ? ~s1_true_sum_2 : '0;
     assign q1_rows[j] = Q12_W'({~row_1[25], row_1[24:0]}) << j;
     assign q2_rows[j] = Q12_W'({~row_2[25], row_2[24:0]}) << j;
 
-    // -t * p is formed as ~t * p + p, with the p terms summed in stage 1
+    // the p terms of q3 are summed in stage 1
     assign row_nw = p3a[j] ? ~s1_true_nw : '0;
     assign row_n = p3b[j] ? ~s1_true_n : '0;
     assign row_ne = p3c[j] ? ~s1_true_ne : '0;
@@ -342,9 +342,11 @@ module mrt_weighted_predictor
   end
 
   assign q1_rows[5] = Q12_W'({~s0_n[15], s0_n[14:0], 8'h1f});
-  assign q1_rows[6] = Q12_CONSTANT;
+  assign q1_rows[6] = Q12_W'(p1);
+  assign q1_rows[7] = Q12_CONSTANT;
   assign q2_rows[5] = Q12_W'({~s0_w[15], s0_w[14:0], 8'h1f});
-  assign q2_rows[6] = Q12_CONSTANT;
+  assign q2_rows[6] = Q12_W'(p2);
+  assign q2_rows[7] = Q12_CONSTANT;
   assign q3_rows[25] = Q3_W'({~s0_n[15], s0_n[14:0], 8'h1f});
   assign q3_rows[26] = Q3_W'(s1_p3_sum);
   assign q3_rows[27] = Q3_CONSTANT;
@@ -359,7 +361,7 @@ module mrt_weighted_predictor
   logic [Q12_W-1:0] q2_total;
 
   mrt_wp_compress #(
-    .ROWS(7),
+    .ROWS(8),
     .WIDTH(Q12_W)
   ) u_q1 (
     .rows(q1_rows),
@@ -368,7 +370,7 @@ module mrt_weighted_predictor
   );
 
   mrt_wp_compress #(
-    .ROWS(7),
+    .ROWS(8),
     .WIDTH(Q12_W)
   ) u_q2 (
     .rows(q2_rows),
@@ -516,45 +518,94 @@ module mrt_weighted_predictor
   assign q[2] = SUBPRED_W'(s2_q2);
   assign q[3] = s3_q3;
 
-  logic [6:0] share_total;
+  // The share total V only enters the numerator as V >> 1, and it comes too
+  // late for the tree. We add up 2 * numerator instead, as the sum of
+  // v_i * (2 q_i + 1) less the parity of V and 2, which needs no V at all.
+  // Each v_i is taken in three radix-4 Booth digits, and the negative digits
+  // put their one into the empty low bits of the next digit's row.
 
-  assign share_total = 7'(s4_share[0]) + 7'(s4_share[1]) + 7'(s4_share[2]) + 7'(s4_share[3]);
+  localparam int DOUBLE_W = NUMERATOR_W + 1;
+  localparam int ODD_W = SUBPRED_W + 1;
+  localparam int ODD_ROW_W = ODD_W + 2;
+  localparam logic [DOUBLE_W-1:0] DOUBLE_CONSTANT =
+    DOUBLE_W'(-(64'd4 * 64'd21 << (ODD_ROW_W - 1)) - 64'd2);
 
-  localparam logic [NUMERATOR_W-1:0] NUMERATOR_CONSTANT =
-    NUMERATOR_W'(-(64'd4 * (64'd31 << (SUBPRED_W - 1))) - 64'd1);
-
-  logic [21:0][NUMERATOR_W-1:0] numerator_rows;
+  logic [12:0][DOUBLE_W-1:0] numerator_rows;
+  logic parity;
 
   for (genvar i = 0; i < 4; i++) begin : g_numerator_q
-    for (genvar j = 0; j < 5; j++) begin : g_numerator_bit
-      logic [SUBPRED_W-1:0] row;
+    logic [6:0] recoded_share;
+    logic [1:0] negative_one;
 
-      assign row = s4_share[i][j] ? q[i] : '0;
-      assign numerator_rows[5*i+j] = NUMERATOR_W'({~row[SUBPRED_W-1], row[SUBPRED_W-2:0]}) << j;
+    assign recoded_share = {1'b0, s4_share[i], 1'b0};
+
+    for (genvar k = 0; k < 3; k++) begin : g_digit
+      logic [2:0] digit;
+      logic negative;
+      logic [ODD_ROW_W-1:0] magnitude;
+      logic [ODD_ROW_W-1:0] row;
+      logic [DOUBLE_W-1:0] placed;
+
+      assign digit = recoded_share[2*k +: 3];
+      assign negative = digit[2] & ~(digit[1] & digit[0]);
+      assign magnitude = (digit[1] ^ digit[0]) ? ODD_ROW_W'($signed({q[i], 1'b1})) :
+                         ((digit == 3'b100) | (digit == 3'b011)) ? ODD_ROW_W'($signed({q[i], 1'b1})) << 1 : '0;
+      assign row = negative ? ~magnitude : magnitude;
+      assign placed = DOUBLE_W'({~row[ODD_ROW_W-1], row[ODD_ROW_W-2:0]}) << (2 * k);
+
+      if (k == 0) begin : g_first
+        assign numerator_rows[3*i+k] = placed;
+      end else begin : g_next
+        assign numerator_rows[3*i+k] = placed | (DOUBLE_W'(negative_one[k-1]) << (2 * k - 2));
+      end
+
+      if (k < 2) begin : g_negative
+        assign negative_one[k] = negative;
+      end
     end
   end
 
-  assign numerator_rows[20] = NUMERATOR_W'(share_total >> 1);
-  assign numerator_rows[21] = NUMERATOR_CONSTANT;
+  assign parity = s4_share[0][0] ^ s4_share[1][0] ^ s4_share[2][0] ^ s4_share[3][0];
+  assign numerator_rows[12] = parity ? DOUBLE_CONSTANT - DOUBLE_W'(1) : DOUBLE_CONSTANT;
 
-  logic [NUMERATOR_W-1:0] numerator_sum;
-  logic [NUMERATOR_W-1:0] numerator_carry;
+  logic [DOUBLE_W-1:0] numerator_sum;
+  logic [DOUBLE_W-1:0] numerator_carry;
+  logic [DOUBLE_W-1:0] numerator_double;
 
   mrt_wp_compress #(
-    .ROWS(22),
-    .WIDTH(NUMERATOR_W)
+    .ROWS(13),
+    .WIDTH(DOUBLE_W)
   ) u_numerator (
     .rows(numerator_rows),
     .sum(numerator_sum),
     .carry(numerator_carry)
   );
 
+  assign numerator_double = numerator_sum + numerator_carry;
+
+  // Booth digits of the reciprocal L(V - 1), decoded here to keep the fanout
+  // of stage 6 short
+
+  localparam int DIGITS = (RECIPROCAL_W + 2) / 2;
+
+  logic [6:0] share_total;
+  logic [RECIPROCAL_W+1:0] recoded;
+
+  assign share_total = 7'(s4_share[0]) + 7'(s4_share[1]) + 7'(s4_share[2]) + 7'(s4_share[3]);
+  assign recoded = {1'b0, RECIPROCAL_W'(DIVISION[6'(share_total - 7'd1)]), 1'b0};
+
   logic [NUMERATOR_W-1:0] s5_numerator;
-  logic [RECIPROCAL_W-1:0] s5_reciprocal;
+  logic [DIGITS-1:0] s5_negative;
+  logic [DIGITS-1:0] s5_single;
+  logic [DIGITS-1:0] s5_double;
 
   always_ff @(posedge stage_clk[5]) begin
-    s5_numerator <= numerator_sum + numerator_carry;
-    s5_reciprocal <= RECIPROCAL_W'(DIVISION[6'(share_total - 7'd1)]);
+    s5_numerator <= numerator_double[DOUBLE_W-1:1];
+    for (int k = 0; k < DIGITS; k++) begin
+      s5_negative[k] <= recoded[2*k+2];
+      s5_single[k] <= recoded[2*k+1] ^ recoded[2*k];
+      s5_double[k] <= (recoded[2*k +: 3] == 3'b100) | (recoded[2*k +: 3] == 3'b011);
+    end
   end
 
   // Stage 6: blend product, clamp and rounding
@@ -563,7 +614,6 @@ module mrt_weighted_predictor
   // numerator. A negative digit inverts its row and adds one at the row's
   // lowest bit through the correction row.
 
-  localparam int DIGITS = (RECIPROCAL_W + 2) / 2;
   localparam int ROW_W = NUMERATOR_W + 2;
 
   function automatic logic [BLEND_W-1:0] booth_constant();
@@ -577,29 +627,18 @@ module mrt_weighted_predictor
 
   localparam logic [BLEND_W-1:0] BOOTH_CONSTANT = booth_constant();
 
-  logic [RECIPROCAL_W+1:0] recoded;
   logic [DIGITS+1:0][BLEND_W-1:0] blend_rows;
   logic [BLEND_W-1:0] negative_ones;
 
-  assign recoded = {1'b0, s5_reciprocal, 1'b0};
-
   for (genvar k = 0; k < DIGITS; k++) begin : g_booth
-    logic [2:0] digit;
-    logic negative;
-    logic single;
-    logic double;
     logic [ROW_W-1:0] magnitude;
     logic [ROW_W-1:0] row;
 
-    assign digit = recoded[2*k +: 3];
-    assign negative = digit[2];
-    assign single = digit[1] ^ digit[0];
-    assign double = (digit == 3'b100) | (digit == 3'b011);
-    assign magnitude = single ? ROW_W'($signed(s5_numerator)) :
-                       double ? ROW_W'($signed(s5_numerator)) << 1 : '0;
-    assign row = negative ? ~magnitude : magnitude;
+    assign magnitude = s5_single[k] ? ROW_W'($signed(s5_numerator)) :
+                       s5_double[k] ? ROW_W'($signed(s5_numerator)) << 1 : '0;
+    assign row = s5_negative[k] ? ~magnitude : magnitude;
     assign blend_rows[k] = BLEND_W'({~row[ROW_W-1], row[ROW_W-2:0]}) << (2 * k);
-    assign negative_ones[2*k] = negative;
+    assign negative_ones[2*k] = s5_negative[k];
     assign negative_ones[2*k+1] = 1'b0;
   end
 

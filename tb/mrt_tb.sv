@@ -967,7 +967,7 @@ module mrt_tb;
     reply_extra_max[lane] = reply_extra;
   endtask
 
-  // Run each lane's list of cases back to back.
+  // cases back to back on each lane
   string plan_case [LANES][8];
   int    plan_rows [LANES][8];
   int    plan_length [LANES] = '{default: 0};
@@ -1339,7 +1339,8 @@ module mrt_tb;
 
   // core reset in mid-traffic, orphans, first access after release
   int    round_lane [4] = '{0, 0, 3, 5};
-  string round_kind [4] = '{"residual", "AHB access", "context", "sample"};
+  string round_kind [4] = '{"0.1 ns ahead of a residual transfer", "with an AHB read pending",
+                            "0.1 ns ahead of a context transfer", "0.1 ns ahead of a sample transfer"};
 
   task automatic core_round_traffic();
     for (int lane = 0; lane < LANES; lane++) begin
@@ -1360,7 +1361,6 @@ module mrt_tb;
     outcome_t read_outcome;
     logic [31:0] read_value;
     logic [31:0] value = 32'h0000_1230 + 32'(round);
-    logic [31:0] status;
 
     core_round_traffic();
     while (smp_count[LANES - 1] <= 20)
@@ -1391,7 +1391,7 @@ module mrt_tb;
         core_reset_assert(0.1);
       end
     endcase
-    $display("core reset %0d asserted ahead of a %s edge", round, round_kind[round]);
+    $display("core reset %0d asserted %s", round, round_kind[round]);
 
     // every access during the reset ends with ERROR
     if (pending >= 0)

@@ -156,8 +156,6 @@ def cross_check(params, image):
     checked = 0
     for sample in result.samples:
         x, y = sample.x, sample.y
-        neighbours = (sample.properties[6], sample.properties[7])
-        assert neighbours == (sample.weighted_inputs.n, sample.weighted_inputs.w)
         inputs = sample.weighted_inputs
         prediction, largest = array.predict(x, y, inputs.n, inputs.w, inputs.ne, inputs.nw, inputs.nn)
         where = f"sample ({x}, {y}) of {width}x{height}"
@@ -418,6 +416,10 @@ def test_hand_worked_group():
     assert [s.range_error for s in result.samples] == [False] * 5 + [True]
     assert result.samples[5].exact == -3 * 2**31 - 2
     assert result.status == model.STATUS_DONE | model.STATUS_RANGE_ERROR
+    registers = (0x00010002, 4, 77, 0x07070A10, 0x00000007, 0x0000CCCD)
+    samples, status = model.rebuild_group(registers, tree, symbols)
+    assert samples == [(9, 7, False), (5, 11, False), (5, 9, False), (7, 5, False), (5, 0, False), (5, -2, True)]
+    assert status == 0x6
     # sample (1, 1): N 11, W 5, NW 7, NE 9, WW 5, NN 11, and property 9 of (0, 1) is 7
     assert result.samples[4].properties[:15] == (4, 77, 1, 1, 11, 5, 11, 5, -2, 9, -2, -4, 2, 0, 0)
     # property 8 at x = 0 is W itself

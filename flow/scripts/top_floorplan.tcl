@@ -1,0 +1,196 @@
+# Top floorplan: mirrored tile pairs with their SRAMs, the west strip and the pins
+
+source [file join [file dirname [info script]] load.tcl]
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+
+proc size_um {master_name} {
+  global db dbu
+  set master [$db findMaster $master_name]
+  list [expr {[$master getWidth] / double($dbu)}] [expr {[$master getHeight] / double($dbu)}]
+}
+
+# Macros by lane: tile, row SRAM and node SRAM of each lane
+set lanes {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {![regexp {g_lane\[(\d+)\]} [$inst getName] -> lane]} continue
+  switch $master {
+    mrt_tile { dict set lanes $lane tile [$inst getName] }
+    fakeram_256x128 { dict set lanes $lane row [$inst getName] }
+    fakeram_256x64 { dict set lanes $lane node [$inst getName] }
+  }
+}
+if {[dict size $lanes] != 8} {
+  mrt_fail "found [dict size $lanes] lanes with macros, expected 8"
+}
+dict for {lane macros} $lanes {
+  if {[dict size $macros] != 3} {
+    mrt_fail "lane $lane has macros [dict keys $macros]"
+  }
+}
+
+lassign [size_um mrt_tile] tile_width tile_height
+lassign [size_um fakeram_256x128] row_width row_height
+lassign [size_um fakeram_256x64] node_width node_height
+set channel $::env(MRT_CHANNEL_UM)
+set west_strip $::env(MRT_WEST_STRIP_UM)
+set edge_strip $::env(MRT_EDGE_STRIP_UM)
+set pair_gap $::env(MRT_PAIR_GAP_UM)
+set site_width 0.054
+set row_height_site 0.270
+
+# Outline. A pair is row SRAM, tile, node column, mirrored tile and row
+# SRAM, with a channel between each SRAM and its tile.
+set pair_width [expr {2 * $row_width + $node_width + 2 * $tile_width + 4 * $channel}]
+set margin_x [expr {10 * $site_width}]
+set margin_y [expr {2 * $row_height_site}]
+set core_width [expr {$west_strip + 4 * $pair_width + 3 * $pair_gap}]
+set core_width [expr {ceil($core_width / $site_width) * $site_width}]
+set core_height [expr {ceil(($tile_height + 2 * $edge_strip) / $row_height_site) * $row_height_site}]
+set die_width [expr {$core_width + 2 * $margin_x}]
+set die_height [expr {$core_height + 2 * $margin_y}]
+initialize_floorplan -site $::env(PLACE_SITE) \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
+source $::env(MAKE_TRACKS)
+
+# Macro placement on the site and row grid
+proc snap {value origin step} {
+  expr {$origin + round(($value - $origin) / $step) * $step}
+}
+proc put_macro {name x y orientation} {
+  global margin_x margin_y site_width row_height_site
+  place_macro -macro_name $name -orientation $orientation \
+    -location [list [snap $x $margin_x $site_width] [snap $y $margin_y $row_height_site]]
+}
+
+set tile_y [expr {$margin_y + ($core_height - $tile_height) / 2}]
+set middle [expr {$tile_y + $tile_height / 2}]
+set tile_x {}
+for {set pair 0} {$pair < 4} {incr pair} {
+  set x [expr {$margin_x + $west_strip + $pair * ($pair_width + $pair_gap)}]
+  set even [dict get $lanes [expr {2 * $pair}]]
+  set odd [dict get $lanes [expr {2 * $pair + 1}]]
+
+  put_macro [dict get $even row] $x [expr {$middle - $row_height / 2}] MY
+  set x [expr {$x + $row_width + $channel}]
+  put_macro [dict get $even tile] $x $tile_y R0
+  lappend tile_x $x
+  set x [expr {$x + $tile_width + $channel}]
+  put_macro [dict get $even node] $x $middle R0
+  put_macro [dict get $odd node] $x [expr {$middle - $node_height}] R180
+  set x [expr {$x + $node_width + $channel}]
+  put_macro [dict get $odd tile] $x $tile_y MY
+  lappend tile_x $x
+  set x [expr {$x + $tile_width + $channel}]
+  put_macro [dict get $odd row] $x [expr {$middle - $row_height / 2}] R0
+}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    $inst setPlacementStatus FIRM
+  }
+}
+
+# Pins
+set pin_h $::env(MRT_PIN_LAYER_H)
+set pin_v $::env(MRT_PIN_LAYER_V)
+
+proc pin_list {patterns} {
+  set names {}
+  foreach pattern $patterns {
+    set group {}
+    foreach port [get_ports -quiet $pattern] {
+      set name [get_full_name $port]
+      set index [expr {[regexp {\[(\d+)\]$} $name -> bit] ? $bit : -1}]
+      lappend group [list $index $name]
+    }
+    foreach entry [lsort -integer -index 0 $group] {
+      lappend names [lindex $entry 1]
+    }
+  }
+  return $names
+}
+
+proc spread_pins {names side from to} {
+  global die_width die_height pin_h pin_v
+  set count [llength $names]
+  if {!$count} {
+    return
+  }
+  set step [expr {($to - $from) / double($count)}]
+  set position [expr {$from + $step / 2}]
+  foreach name $names {
+    switch $side {
+      N { place_pin -pin_name $name -layer $pin_v -location [list $position $die_height] -pin_size {0.032 0.256} -force_to_die_boundary }
+      S { place_pin -pin_name $name -layer $pin_v -location [list $position 0] -pin_size {0.032 0.256} -force_to_die_boundary }
+      W { place_pin -pin_name $name -layer $pin_h -location [list 0 $position] -pin_size {0.256 0.032} -force_to_die_boundary }
+    }
+    set position [expr {$position + $step}]
+  }
+}
+
+# Each lane's pins lie over its own tile, bits rising west to east.
+for {set lane 0} {$lane < 8} {incr lane} {
+  set x0 [expr {[lindex $tile_x $lane] + 0.05 * $tile_width}]
+  set x1 [expr {[lindex $tile_x $lane] + 0.95 * $tile_width}]
+  set north {}
+  foreach bus {ctx_valid ctx_ready} {
+    lappend north "$bus\[$lane\]"
+  }
+  for {set bit 0} {$bit < 8} {incr bit} {
+    lappend north "ctx_data\[[expr {8 * $lane + $bit}]\]"
+  }
+  foreach bus {res_valid res_ready} {
+    lappend north "$bus\[$lane\]"
+  }
+  for {set bit 0} {$bit < 32} {incr bit} {
+    lappend north "res_data\[[expr {32 * $lane + $bit}]\]"
+  }
+  spread_pins $north N $x0 $x1
+
+  set south [list "smp_valid\[$lane\]" "smp_ready\[$lane\]"]
+  for {set bit 0} {$bit < 16} {incr bit} {
+    lappend south "smp_data\[[expr {16 * $lane + $bit}]\]"
+  }
+  spread_pins $south S $x0 $x1
+}
+
+# West edge: AHB at the top, clocks and resets in the middle, scan below
+set height $die_height
+spread_pins [pin_list {ahb_h* ahb_irq}] W [expr {0.60 * $height}] [expr {0.97 * $height}]
+spread_pins [pin_list {fab_clk fab_rst_n core_clk core_rst_n}] W [expr {0.50 * $height}] [expr {0.58 * $height}]
+spread_pins [pin_list {scan_en scan_mode scan_in* scan_out*}] W [expr {0.03 * $height}] [expr {0.48 * $height}]
+
+set unplaced 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getFirstPinPlacementStatus] eq "NONE"} {
+    puts "pin [$bterm getName] has no place"
+    incr unplaced
+  }
+}
+if {$unplaced} {
+  mrt_fail "$unplaced pins without a place"
+}
+
+# Taps, with the rows cut back around each macro
+set halo $::env(MRT_MACRO_HALO_UM)
+tapcell -distance 25 -tapcell_master $::env(TAP_CELL_NAME) -endcap_master $::env(TAP_CELL_NAME) \
+  -halo_width_x $halo -halo_width_y $halo
+mrt_check_macros
+
+write_db $out/$stage.odb
+set lines [list \
+  "die_um [format {%.3f %.3f} $die_width $die_height]" \
+  "tile_um [format {%.3f %.3f} $tile_width $tile_height]" \
+  "pair_width_um [format %.3f $pair_width]"]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend lines [format "macro %s %s %s %.3f %.3f" [$inst getName] [[$inst getMaster] getName] [$inst getOrient] \
+      [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]
+  }
+}
+mrt_write_report $out/$stage.rpt $lines
