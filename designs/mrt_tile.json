@@ -60,7 +60,8 @@
       "+test=ahb",
       "+test=core_reset",
       "+test=fab_reset",
-      "+test=range"
+      "+test=range",
+      "+test=soak"
     ]
   },
   "spec": "doc/specification.rst",

@@ -10,7 +10,7 @@ package mrt_pkg;
   localparam int WP_PARAMS_W = 51;
 
   // weighted predictor: outputs valid this many edges after its start
-  localparam int WP_LATENCY = 6;
+  localparam int WP_LATENCY = 8;
 
   // tree and column words
   localparam int NODE_W = 64;

@@ -7,7 +7,7 @@
 module mrt_tile
   import mrt_pkg::*;
 #(
-  parameter int WINDOW_DEPTH = 8
+  parameter int WINDOW_DEPTH = 6
 ) (
   input  logic                        core_clk,
   input  logic                        core_rst_n,

@@ -1,10 +1,9 @@
-// Weighted (self-correcting) predictor of the modular sub-bitstream. We turn the
-// five error sums of each sub-predictor into a weight over three stages, scale
-// the weights down to five bits in the fourth, and blend the four
-// sub-predictions with them in the last two, where the reciprocal of the weight
-// total comes from the same table as the weights. Starts come at least ten
-// cycles apart, so every stage register holds until the next start reaches it,
-// and later stages read the earlier registers directly instead of copying them.
+// Weighted (self-correcting) predictor of the modular sub-bitstream. The error
+// sums of each sub-predictor become a weight over three stages, the fourth
+// scales the weights to five bits, and the remaining stages blend the four
+// sub-predictions, which are formed beside the weights. Starts come at least
+// ten cycles apart, so every stage register holds until the next start reaches
+// it, and later stages read earlier registers directly instead of copying them.
 module mrt_weighted_predictor
   import mrt_pkg::*;
 (
@@ -60,23 +59,34 @@ module mrt_weighted_predictor
   localparam table_t DIVISION = division_table(1);
   localparam table_t TRIPLE = division_table(3);
 
+  // Pipeline depth
+  //
+  // With six stages the numerator and the blend product take one cycle each.
+  // A WP_LATENCY of 7 registers the blend in carry-save form before its final
+  // add, and 8 does the same for the numerator. Other values are not supported.
+
+  localparam int LAST = WP_LATENCY;
+  localparam bit SPLIT_BLEND = WP_LATENCY >= 7;
+  localparam bit SPLIT_NUMERATOR = WP_LATENCY >= 8;
+  localparam int NUMERATOR_STAGE = SPLIT_NUMERATOR ? 6 : 5;
+
   // Stage valids and clock gates
 
-  logic [6:0] stage_valid;
-  logic [6:0] stage_enable;
-  logic [6:0] stage_clk;
+  logic [LAST:0] stage_valid;
+  logic [LAST:0] stage_enable;
+  logic [LAST:0] stage_clk;
 
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
       stage_valid <= '0;
     end else begin
-      stage_valid <= {stage_valid[5:0], start};
+      stage_valid <= {stage_valid[LAST-1:0], start};
     end
   end
 
-  assign stage_enable = {stage_valid[5:0], start} | {7{~rst_n}};
+  assign stage_enable = {stage_valid[LAST-1:0], start} | {(LAST + 1){~rst_n}};
 
-  for (genvar k = 0; k < 7; k++) begin : g_gate
+  for (genvar k = 0; k <= LAST; k++) begin : g_gate
     mrt_clock_gate u_gate (
       .clk(core_clk),
       .enable(stage_enable[k]),
@@ -85,7 +95,7 @@ module mrt_weighted_predictor
     );
   end
 
-  assign done = stage_valid[6];
+  assign done = stage_valid[LAST];
 
   // Stage 0: inputs
 
@@ -509,7 +519,7 @@ module mrt_weighted_predictor
     end
   end
 
-  // Stage 5: blend numerator and the reciprocal of the share total
+  // Stage 5: blend numerator and the Booth digits of the reciprocal
 
   logic signed [SUBPRED_W-1:0] q [4];
 
@@ -571,6 +581,8 @@ module mrt_weighted_predictor
   logic [DOUBLE_W-1:0] numerator_sum;
   logic [DOUBLE_W-1:0] numerator_carry;
   logic [DOUBLE_W-1:0] numerator_double;
+  logic [DOUBLE_W-1:0] double_sum;
+  logic [DOUBLE_W-1:0] double_carry;
 
   mrt_wp_compress #(
     .ROWS(13),
@@ -581,10 +593,20 @@ module mrt_weighted_predictor
     .carry(numerator_carry)
   );
 
-  assign numerator_double = numerator_sum + numerator_carry;
+  if (SPLIT_NUMERATOR) begin : g_numerator_stage
+    always_ff @(posedge stage_clk[5]) begin
+      double_sum <= numerator_sum;
+      double_carry <= numerator_carry;
+    end
+  end else begin : g_numerator_direct
+    assign double_sum = numerator_sum;
+    assign double_carry = numerator_carry;
+  end
+
+  assign numerator_double = double_sum + double_carry;
 
   // Booth digits of the reciprocal L(V - 1), decoded here to keep the fanout
-  // of stage 6 short
+  // of the blend rows short
 
   localparam int DIGITS = (RECIPROCAL_W + 2) / 2;
 
@@ -594,13 +616,16 @@ module mrt_weighted_predictor
   assign share_total = 7'(s4_share[0]) + 7'(s4_share[1]) + 7'(s4_share[2]) + 7'(s4_share[3]);
   assign recoded = {1'b0, RECIPROCAL_W'(DIVISION[6'(share_total - 7'd1)]), 1'b0};
 
-  logic [NUMERATOR_W-1:0] s5_numerator;
+  logic [NUMERATOR_W-1:0] numerator;
   logic [DIGITS-1:0] s5_negative;
   logic [DIGITS-1:0] s5_single;
   logic [DIGITS-1:0] s5_double;
 
+  always_ff @(posedge stage_clk[NUMERATOR_STAGE]) begin
+    numerator <= numerator_double[DOUBLE_W-1:1];
+  end
+
   always_ff @(posedge stage_clk[5]) begin
-    s5_numerator <= numerator_double[DOUBLE_W-1:1];
     for (int k = 0; k < DIGITS; k++) begin
       s5_negative[k] <= recoded[2*k+2];
       s5_single[k] <= recoded[2*k+1] ^ recoded[2*k];
@@ -608,7 +633,7 @@ module mrt_weighted_predictor
     end
   end
 
-  // Stage 6: blend product, clamp and rounding
+  // Last stages: blend product, clamp and rounding
   //
   // Radix-4 Booth digits of the reciprocal select +-1 or +-2 times the
   // numerator. A negative digit inverts its row and adds one at the row's
@@ -634,8 +659,8 @@ module mrt_weighted_predictor
     logic [ROW_W-1:0] magnitude;
     logic [ROW_W-1:0] row;
 
-    assign magnitude = s5_single[k] ? ROW_W'($signed(s5_numerator)) :
-                       s5_double[k] ? ROW_W'($signed(s5_numerator)) << 1 : '0;
+    assign magnitude = s5_single[k] ? ROW_W'($signed(numerator)) :
+                       s5_double[k] ? ROW_W'($signed(numerator)) << 1 : '0;
     assign row = s5_negative[k] ? ~magnitude : magnitude;
     assign blend_rows[k] = BLEND_W'({~row[ROW_W-1], row[ROW_W-2:0]}) << (2 * k);
     assign negative_ones[2*k] = s5_negative[k];
@@ -646,6 +671,8 @@ module mrt_weighted_predictor
   assign blend_rows[DIGITS] = negative_ones;
   assign blend_rows[DIGITS+1] = BOOTH_CONSTANT;
 
+  logic [BLEND_W-1:0] product_sum;
+  logic [BLEND_W-1:0] product_carry;
   logic [BLEND_W-1:0] blend_sum;
   logic [BLEND_W-1:0] blend_carry;
 
@@ -654,9 +681,19 @@ module mrt_weighted_predictor
     .WIDTH(BLEND_W)
   ) u_blend (
     .rows(blend_rows),
-    .sum(blend_sum),
-    .carry(blend_carry)
+    .sum(product_sum),
+    .carry(product_carry)
   );
+
+  if (SPLIT_BLEND) begin : g_blend_stage
+    always_ff @(posedge stage_clk[NUMERATOR_STAGE+1]) begin
+      blend_sum <= product_sum;
+      blend_carry <= product_carry;
+    end
+  end else begin : g_blend_direct
+    assign blend_sum = product_sum;
+    assign blend_carry = product_carry;
+  end
 
   // The blend is the upper part of sum + carry. Its rounding and its
   // comparisons with the clamp bounds are added up beside it from the same
@@ -701,7 +738,7 @@ module mrt_weighted_predictor
   assign below = ~s1_keep & below_test[HIGH_W-1];
   assign above = ~s1_keep & ~above_test[HIGH_W-1];
 
-  always_ff @(posedge stage_clk[6]) begin
+  always_ff @(posedge stage_clk[LAST]) begin
     if (below) begin
       pred3 <= PRED3_W'($signed(low_bound));
       prediction <= PREDICTION_W'(s1_low);

@@ -93,7 +93,10 @@ module wp_tb;
   int failed = 0;
   int reported = 0;
 
-  // expected outputs of the vector in flight
+  // expected outputs of the vector in flight, and the outputs seen at done
+  logic signed [PREDICTION_W-1:0] seen_prediction;
+  logic signed [PRED3_W-1:0] seen_pred3;
+  logic [4*SUBPRED_W-1:0] seen_subpred;
   logic signed [31:0] want_prediction;
   logic signed [63:0] want_pred3;
   logic [4*SUBPRED_W-1:0] want_subpred;
@@ -222,9 +225,12 @@ module wp_tb;
     end
     check_outputs(vector);
     check_update(vector);
+    seen_prediction = prediction;
+    seen_pred3 = pred3;
+    seen_subpred = subpred;
     for (int cycle = WP_LATENCY + 1; cycle < gap; cycle++) begin
       @(negedge core_clk);
-      if (done || !outputs_match()) begin
+      if (done || prediction != seen_prediction || pred3 != seen_pred3 || subpred != seen_subpred) begin
         report($sformatf("vector %0d: outputs not held %0d cycles after start", vector, cycle));
       end
     end
