@@ -21,7 +21,7 @@ MRT_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* ICGx2* ICGx3* ICGx4* ICGx5
 # Run ORFS for one level: $(call mrt_orfs,LEVEL,TARGETS)
 mrt_orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(MRT_FLOW_DIR)/$(1)/config.mk WORK_HOME=$(MRT_BUILD)/$(1)/orfs \
-  MRT_ROOT=$(MRT_ROOT) MRT_RTL_DIR=$(MRT_RTL_DIR) DONT_USE_CELLS='$(MRT_DONT_USE)' $(2)
+  MRT_ROOT=$(MRT_ROOT) MRT_BUILD=$(MRT_BUILD) MRT_RTL_DIR=$(MRT_RTL_DIR) DONT_USE_CELLS='$(MRT_DONT_USE)' $(2)
 
 # Input hashes. A stage reruns when the content of its inputs changes,
 # never on a date alone: the hash file is rewritten only when it differs.
@@ -59,7 +59,7 @@ tile-global-place: $(TILE_DIR)/3_1_global_place.odb
 tile-place: $(TILE_DIR)/3_place.odb
 
 $(TILE_DIR)/0_vars.hash: FORCE
-	$(call mrt_hash,$@,$(TILE_CONFIG),$(MRT_DONT_USE) $(MRT_RTL_DIR))
+	$(call mrt_hash,$@,$(TILE_CONFIG),$(MRT_DONT_USE) $(MRT_RTL_DIR) $(MRT_BUILD))
 
 $(TILE_VARS): $(TILE_DIR)/0_vars.hash
 	rm -f $(TILE_VARS)
@@ -139,7 +139,7 @@ top-global-place: $(TOP_DIR)/3_1_global_place.odb
 top-place: $(TOP_DIR)/3_place.odb
 
 $(TOP_DIR)/0_vars.hash: FORCE
-	$(call mrt_hash,$@,$(TOP_CONFIG),$(MRT_DONT_USE) $(MRT_RTL_DIR))
+	$(call mrt_hash,$@,$(TOP_CONFIG),$(MRT_DONT_USE) $(MRT_RTL_DIR) $(MRT_BUILD))
 
 $(TOP_VARS): $(TOP_DIR)/0_vars.hash
 	rm -f $(TOP_VARS)
@@ -151,12 +151,17 @@ $(TOP_DIR)/1_synth.hash: $(TOP_VARS) FORCE
 
 $(TOP_DIR)/1_synth.v: $(TOP_DIR)/1_synth.hash
 	$(call mrt_orfs,mrt_top,do-yosys-canonicalize do-yosys)
-	cp $(TOP_ORFS)/1_2_yosys.v $@
+	@# The black-boxed tiles keep their parameter values, which the netlist
+	@# reader refuses. The hardened tile has the same values built in.
+	perl -0pe 's/\bmrt_tile\s+#\(.*?\)\s*(\\g_lane)/mrt_tile $$1/gs' $(TOP_ORFS)/1_2_yosys.v > $@
 	cp $(TOP_DIR)/orfs/reports/asap7/mrt_top/base/synth_stat.txt $(TOP_DIR)/1_synth.rpt
 
 # The top reads the tile views from the scan stage on, when the netlist is
-# first linked.
-$(TOP_DIR)/2_1_scan.hash: $(TOP_DIR)/1_synth.v $(TILE_VIEWS) FORCE
+# first linked. With TOP_TILE_PREREQ empty, the top takes the views as they
+# stand instead of bringing the tile up to date first.
+TOP_TILE_PREREQ ?= $(TILE_VIEWS)
+
+$(TOP_DIR)/2_1_scan.hash: $(TOP_DIR)/1_synth.v $(TOP_TILE_PREREQ) FORCE
 	$(call mrt_hash,$@,$< $(TILE_VIEWS) $(TOP_STAGE_FILES) $(MRT_SCRIPTS)/scan_swap.tcl,)
 
 $(TOP_DIR)/2_1_scan.odb: $(TOP_DIR)/2_1_scan.hash

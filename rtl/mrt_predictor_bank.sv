@@ -1,9 +1,10 @@
 // The thirteen fixed predictors, formed from the neighbour registers and
 // selected by the leaf in its margin cycle. The three deep ones (select,
-// clamped gradient and the weighted average of six) are registered in the
-// property cycle already, so the leaf only pays for a half sum and the
-// select. Predictor 6 is the weighted predictor, whose result the
-// reconstruct unit takes instead when use_weighted is set.
+// clamped gradient and the weighted average of six) take two cycles from
+// the property cycle on, which is over before the earliest leaf, so the
+// leaf only pays for a half sum and the select. Predictor 6 is the weighted
+// predictor, whose result the reconstruct unit takes instead when
+// use_weighted is set.
 module mrt_predictor_bank
   import mrt_pkg::*;
 (
@@ -35,46 +36,17 @@ module mrt_predictor_bank
     return rounded >>> 1;
   endfunction
 
-  // select
-  logic signed [16:0] n_distance;
-  logic signed [16:0] w_distance;
-  logic [16:0]        n_distance_abs;
-  logic [16:0]        w_distance_abs;
-  logic signed [P-1:0] selected;
-
-  assign n_distance = 17'(n) - 17'(nw);
-  assign w_distance = 17'(w) - 17'(nw);
-  assign n_distance_abs = n_distance[16] ? 17'(-n_distance) : 17'(n_distance);
-  assign w_distance_abs = w_distance[16] ? 17'(-w_distance) : 17'(w_distance);
-  assign selected = (n_distance_abs < w_distance_abs) ? P'(w) : P'(n);
-
-  // clamped gradient
-  logic signed [SAMPLE_W-1:0] low;
-  logic signed [SAMPLE_W-1:0] high;
-  logic signed [P+1:0]        gradient;
-  logic signed [P-1:0]        clamped;
-
-  assign low = (w < n) ? w : n;
-  assign high = (w < n) ? n : w;
-  assign gradient = (P + 2)'(w) + (P + 2)'(n) - (P + 2)'(nw);
-  assign clamped = (gradient < (P + 2)'(low)) ? P'(low) : ((gradient > (P + 2)'(high)) ? P'(high) : P'(gradient));
-
-  // (6N - 2NN + 7W + WW + NEE + 3NE + 8) / 16
   localparam int A = SAMPLE_W + 6;
 
-  logic signed [A-1:0] average4_sum;
-  logic signed [A-1:0] average4_biased;
-  logic signed [P-1:0] average4;
-
-  assign average4_sum = (A'(n) <<< 2) + (A'(n) <<< 1) - (A'(nn) <<< 1) + (A'(w) <<< 3) - A'(w)
-                      + A'(ww) + A'(nee) + (A'(ne) <<< 1) + A'(ne) + A'(8);
-  assign average4_biased = average4_sum + (average4_sum[A-1] ? A'(15) : A'(0));
-  assign average4 = P'(average4_biased >>> 4);
+  // first cycle: differences, gradient and the weighted sum of six
 
   logic                prepare_clk;
-  logic signed [P-1:0] selected_q;
-  logic signed [P-1:0] clamped_q;
-  logic signed [P-1:0] average4_q;
+  logic                finish;
+  logic                finish_clk;
+  logic signed [16:0]  n_distance;
+  logic signed [16:0]  w_distance;
+  logic signed [P+1:0] gradient;
+  logic signed [A-1:0] average4_sum;
 
   mrt_clock_gate u_prepare_gate (
     .clk(clk),
@@ -84,6 +56,62 @@ module mrt_predictor_bank
   );
 
   always_ff @(posedge prepare_clk) begin
+    if (!rst_n) begin
+      n_distance <= '0;
+      w_distance <= '0;
+      gradient <= '0;
+      average4_sum <= '0;
+    end else begin
+      n_distance <= 17'(n) - 17'(nw);
+      w_distance <= 17'(w) - 17'(nw);
+      gradient <= (P + 2)'(w) + (P + 2)'(n) - (P + 2)'(nw);
+      average4_sum <= (A'(n) <<< 2) + (A'(n) <<< 1) - (A'(nn) <<< 1) + (A'(w) <<< 3) - A'(w)
+                    + A'(ww) + A'(nee) + (A'(ne) <<< 1) + A'(ne) + A'(8);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      finish <= 1'b0;
+    end else begin
+      finish <= prepare;
+    end
+  end
+
+  // second cycle: select, clamped gradient, (6N - 2NN + 7W + WW + NEE + 3NE + 8) / 16
+
+  logic [16:0]                n_distance_abs;
+  logic [16:0]                w_distance_abs;
+  logic signed [P-1:0]        selected;
+  logic signed [SAMPLE_W-1:0] low;
+  logic signed [SAMPLE_W-1:0] high;
+  logic signed [P-1:0]        clamped;
+  logic signed [A-1:0]        average4_biased;
+  logic signed [P-1:0]        average4;
+
+  assign n_distance_abs = n_distance[16] ? 17'(-n_distance) : 17'(n_distance);
+  assign w_distance_abs = w_distance[16] ? 17'(-w_distance) : 17'(w_distance);
+  assign selected = (n_distance_abs < w_distance_abs) ? P'(w) : P'(n);
+
+  assign low = (w < n) ? w : n;
+  assign high = (w < n) ? n : w;
+  assign clamped = (gradient < (P + 2)'(low)) ? P'(low) : ((gradient > (P + 2)'(high)) ? P'(high) : P'(gradient));
+
+  assign average4_biased = average4_sum + (average4_sum[A-1] ? A'(15) : A'(0));
+  assign average4 = P'(average4_biased >>> 4);
+
+  logic signed [P-1:0] selected_q;
+  logic signed [P-1:0] clamped_q;
+  logic signed [P-1:0] average4_q;
+
+  mrt_clock_gate u_finish_gate (
+    .clk(clk),
+    .enable(finish | !rst_n),
+    .test_enable(scan_en),
+    .gated_clk(finish_clk)
+  );
+
+  always_ff @(posedge finish_clk) begin
     if (!rst_n) begin
       selected_q <= '0;
       clamped_q <= '0;

@@ -1,7 +1,7 @@
-// Context properties of the next sample. The magnitudes of the four true
-// errors are registered in the read cycle, so that property 15 only needs
-// the comparisons in the property cycle. Every property leaves here sign
-// extended to PROPERTY_W bits for the walker's compare.
+// Context properties of the next sample. The four true errors are taken
+// through their edge rules in the read cycle and registered, and property
+// 15 is picked from their magnitudes in the property cycle. Every property
+// leaves here sign extended to PROPERTY_W bits for the walker's compare.
 module mrt_property_unit
   import mrt_pkg::*;
 (
@@ -36,22 +36,17 @@ module mrt_property_unit
 
   localparam int T = TRUE_ERROR_W;
 
-  // true errors after the edge rules, as sign and magnitude
+  // true errors after the edge rules
 
   logic signed [T-1:0] true_error [4];
-  logic [T-1:0]        magnitude_next [4];
   logic                error_clk;
+  logic signed [T-1:0] neighbour_error [4];
   logic [T-1:0]        magnitude [4];
-  logic [3:0]          negative;
 
   assign true_error[0] = first_col ? '0 : terr_w;
   assign true_error[1] = first_row ? '0 : terr_n_next;
   assign true_error[2] = first_col ? true_error[1] : (first_row ? '0 : terr_nw_next);
   assign true_error[3] = last_col ? true_error[1] : (first_row ? '0 : terr_ne_next);
-
-  for (genvar i = 0; i < 4; i++) begin : g_magnitude
-    assign magnitude_next[i] = true_error[i][T-1] ? T'(-true_error[i]) : true_error[i];
-  end
 
   mrt_clock_gate u_error_gate (
     .clk(clk),
@@ -62,23 +57,23 @@ module mrt_property_unit
 
   always_ff @(posedge error_clk) begin
     if (!rst_n) begin
-      negative <= '0;
       for (int i = 0; i < 4; i++) begin
-        magnitude[i] <= '0;
+        neighbour_error[i] <= '0;
       end
     end else begin
       for (int i = 0; i < 4; i++) begin
-        negative[i] <= true_error[i][T-1];
-        magnitude[i] <= magnitude_next[i];
+        neighbour_error[i] <= true_error[i];
       end
     end
+  end
+
+  for (genvar i = 0; i < 4; i++) begin : g_magnitude
+    assign magnitude[i] = neighbour_error[i][T-1] ? T'(-neighbour_error[i]) : neighbour_error[i];
   end
 
   // property 15: the first of tW, tN, tNW, tNE with the largest magnitude
 
   logic [3:0]          pick;
-  logic [T-1:0]        largest;
-  logic                largest_negative;
   logic signed [T-1:0] largest_error;
 
   assign pick[0] = (magnitude[0] >= magnitude[1]) && (magnitude[0] >= magnitude[2]) && (magnitude[0] >= magnitude[3]);
@@ -87,17 +82,13 @@ module mrt_property_unit
   assign pick[3] = !(pick[0] || pick[1] || pick[2]);
 
   always_comb begin
-    largest = '0;
-    largest_negative = 1'b0;
+    largest_error = '0;
     for (int i = 0; i < 4; i++) begin
       if (pick[i]) begin
-        largest = magnitude[i];
-        largest_negative = negative[i];
+        largest_error = neighbour_error[i];
       end
     end
   end
-
-  assign largest_error = largest_negative ? T'(-largest) : largest;
 
   // neighbour properties
 

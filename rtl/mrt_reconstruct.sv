@@ -357,11 +357,20 @@ module mrt_reconstruct
     end
   end
 
+  // The overflow flag is registered on its own before the pulse, since it
+  // comes out of the error unit at the end of the cycle.
+  logic overflow_seen;
+  logic check_stage;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      overflow_seen <= 1'b0;
+      check_stage <= 1'b0;
       range_error <= 1'b0;
     end else begin
-      range_error <= sample_stage && (out_of_range || error_overflow);
+      overflow_seen <= sample_stage && error_overflow;
+      check_stage <= sample_stage;
+      range_error <= check_stage && (out_of_range || overflow_seen);
     end
   end
 

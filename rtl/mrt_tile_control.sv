@@ -220,16 +220,22 @@ module mrt_tile_control
 
   assign slot_distance = $signed({1'b0, usable_count}) - $signed({1'b0, slot});
 
+  logic [3:0] ahead_next;
+
+  for (genvar k = 0; k < 4; k++) begin : g_ahead
+    assign ahead_next[k] = rst_n && (slot_distance >= (SLOT_W + 1)'(k));
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       usable_count <= '0;
-      ahead <= '0;
     end else begin
       usable_count <= (alloc_count < fill_count) ? alloc_count : fill_count;
-      for (int k = 0; k < 4; k++) begin
-        ahead[k] <= (slot_distance >= (SLOT_W + 1)'(k));
-      end
     end
+  end
+
+  always_ff @(posedge clk) begin
+    ahead <= ahead_next;
   end
 
   // words the next sample needs
@@ -261,25 +267,48 @@ module mrt_tile_control
   // last column write-back
 
   logic               last_pending;
+  logic               last_pending_next;
+  logic               last_set;
   logic [ENTRY_W-1:0] last_entry;
   logic               last_first_row;
   logic               last_fire;
 
   assign last_fire = last_pending & ahead[0];
+  assign last_set = (state == BACK) && sample_stage && sample_last_col && sample_writeback_row;
 
-  // read
-
-  logic words_ready;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      words_ready <= 1'b0;
-    end else begin
-      words_ready <= !need_any || ahead[need_level];
+  always_comb begin
+    last_pending_next = last_pending;
+    if (!rst_n || start) begin
+      last_pending_next = 1'b0;
+    end else if (last_set) begin
+      last_pending_next = 1'b1;
+    end else if (last_fire) begin
+      last_pending_next = 1'b0;
     end
   end
 
-  assign read = (state == READ) && words_ready && (!last_pending || last_fire);
+  always_ff @(posedge clk) begin
+    last_pending <= last_pending_next;
+  end
+
+  // read
+
+  logic   words_ready;
+  logic   words_ready_next;
+  state_t state_next;
+
+  assign words_ready_next = rst_n && (!need_any || ahead[need_level]);
+
+  always_ff @(posedge clk) begin
+    words_ready <= words_ready_next;
+  end
+
+  // The read strobe fans out to the 128-bit port 0 select, so we register
+  // it, computed from the next values of exactly the registers it would
+  // otherwise be decoded from.
+  always_ff @(posedge clk) begin
+    read <= (state_next == READ) && words_ready_next && (!last_pending_next || ahead_next[0]);
+  end
 
   // sample in flight
 
@@ -337,60 +366,76 @@ module mrt_tile_control
   assign walk_start = (state == PROP);
   assign property_load = (state == PROP);
 
+  logic finish;
+
+  assign finish = (last_taken_seen || last_taken) && rows_complete;
+
+  always_comb begin
+    state_next = state;
+    case (state)
+      IDLE: begin
+        if (start) begin
+          state_next = SETUP;
+        end
+      end
+      SETUP: begin
+        state_next = SIZE;
+      end
+      SIZE: begin
+        state_next = ROOT;
+      end
+      ROOT: begin
+        if (root_ready) begin
+          state_next = READ;
+        end
+      end
+      READ: begin
+        if (read) begin
+          state_next = PROP;
+        end
+      end
+      PROP: begin
+        state_next = BACK;
+      end
+      BACK: begin
+        if (sample_stage) begin
+          state_next = sample_last ? FINISH : READ;
+        end
+      end
+      FINISH: begin
+        if (finish) begin
+          state_next = IDLE;
+        end
+      end
+      default: begin
+        state_next = IDLE;
+      end
+    endcase
+    if (!rst_n) begin
+      state_next = IDLE;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    state <= state_next;
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      state <= IDLE;
       busy <= 1'b0;
       done <= 1'b0;
       last_taken_seen <= 1'b0;
     end else begin
-      done <= 1'b0;
-      if (last_taken) begin
+      done <= (state == FINISH) && finish;
+      if (start) begin
+        busy <= 1'b1;
+        last_taken_seen <= 1'b0;
+      end else if (last_taken) begin
         last_taken_seen <= 1'b1;
       end
-      case (state)
-        IDLE: begin
-          if (start) begin
-            state <= SETUP;
-            busy <= 1'b1;
-            last_taken_seen <= 1'b0;
-          end
-        end
-        SETUP: begin
-          state <= SIZE;
-        end
-        SIZE: begin
-          state <= ROOT;
-        end
-        ROOT: begin
-          if (root_ready) begin
-            state <= READ;
-          end
-        end
-        READ: begin
-          if (read) begin
-            state <= PROP;
-          end
-        end
-        PROP: begin
-          state <= BACK;
-        end
-        BACK: begin
-          if (sample_stage) begin
-            state <= sample_last ? FINISH : READ;
-          end
-        end
-        FINISH: begin
-          if ((last_taken_seen || last_taken) && rows_complete) begin
-            state <= IDLE;
-            busy <= 1'b0;
-            done <= 1'b1;
-          end
-        end
-        default: begin
-          state <= IDLE;
-        end
-      endcase
+      if ((state == FINISH) && finish) begin
+        busy <= 1'b0;
+      end
     end
   end
 
@@ -416,7 +461,6 @@ module mrt_tile_control
       credit_phase <= 1'b0;
       window_active <= 1'b0;
       credit <= 1'b0;
-      last_pending <= 1'b0;
       last_entry <= '0;
       last_first_row <= 1'b0;
     end else begin
@@ -476,12 +520,9 @@ module mrt_tile_control
       end
 
       // last column of a row that is written back
-      if ((state == BACK) && sample_stage && sample_last_col && sample_writeback_row) begin
-        last_pending <= 1'b1;
+      if (last_set) begin
         last_entry <= sample_n_entry;
         last_first_row <= sample_first_row;
-      end else if (last_fire) begin
-        last_pending <= 1'b0;
       end
     end
   end

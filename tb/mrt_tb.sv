@@ -923,9 +923,13 @@ module mrt_tb;
       fail($sformatf("lane %0d %s: STATUS 0x%h right after START, expected BUSY", lane, lane_case[lane], status));
   endtask
 
-  // read STATUS of a running group and check that it does not run ahead
+  // Read STATUS of a running group and check that it does not run ahead.
+  // With at least twelve samples to go the group cannot end inside the
+  // access, so a START must still be refused.
   task automatic group_watch(int lane);
     logic [31:0] status;
+    if (lane_samples[lane] - smp_count[lane] >= 12)
+      expect_error(1'b1, lane, REG_CTRL, 32'h1, "START during a group");
     reg_read(lane, REG_STATUS, status);
     if (smp_count[lane] < lane_samples[lane] && (status[1] || !status[0]))
       fail($sformatf("lane %0d %s: STATUS 0x%h with %0d of %0d samples taken", lane, lane_case[lane], status,
@@ -1019,7 +1023,7 @@ module mrt_tb;
           group_watch(turn);
       end
       if (!progress)
-        repeat (8) @(posedge fab_clk);
+        repeat (2) @(posedge fab_clk);
     end
     for (int lane = 0; lane < LANES; lane++)
       plan_length[lane] = 0;
@@ -1166,7 +1170,7 @@ module mrt_tb;
   task automatic test_backpressure();
     for (int lane = 0; lane < LANES; lane++) begin
       lane_settings(lane, 30, 25, 6, 3);
-      plan_add(lane, $sformatf("workload_%0d", lane), lane % 2 == 0 ? 2 : 1);
+      plan_add(lane, $sformatf("workload_%0d", (lane + 5) % LANES), lane % 2 == 0 ? 2 : 1);
     end
     plan_run(1'b1);
     for (int lane = 0; lane < LANES; lane++)
@@ -1175,15 +1179,20 @@ module mrt_tb;
 
   task automatic test_range();
     string names [3] = '{"range_error", "wp_overflow", "extremes"};
-    for (int index = 0; index < 3; index++) begin
-      plan_add(index, names[index]);
-      plan_add(index + 3, names[index]);
-      lane_settings(index + 3, 25, 25, 10, 2);
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int step = 0; step < 3; step++)
+        plan_add(lane, names[(lane + step) % 3]);
+      if (lane % 2 == 1)
+        lane_settings(lane, 25, 25, 10, 2);
     end
     plan_run(1'b1);
   endtask
 
   // register map, reserved bits, half node writes, refused transfers, busy tiles
+  function automatic logic [31:0] header_pattern(int tile, int index);
+    return xorshift(32'(16 * tile + index + 1) * 32'h9E37_79B9);
+  endfunction
+
   task automatic test_ahb();
     logic [12:0] headers [6] = '{REG_SIZE, REG_CHANNEL, REG_STREAM, REG_WP0, REG_WP1, REG_WP2};
     logic [31:0] masks [6] = '{32'h00FF_00FF, 32'h0000_FFFF, 32'h000F_FFFF, 32'h1F1F_1F1F, 32'h001F_1F1F,
@@ -1221,10 +1230,10 @@ module mrt_tb;
     // each tile keeps its own header
     for (int tile = 0; tile < LANES; tile++)
       foreach (headers[index])
-        void'(ahb_post(1'b1, tile_address(tile, headers[index]), 32'h1357_9BDF * (tile + 1) + index, EXPECT_OKAY));
+        void'(ahb_post(1'b1, tile_address(tile, headers[index]), header_pattern(tile, index), EXPECT_OKAY));
     for (int tile = 0; tile < LANES; tile++)
       foreach (headers[index])
-        reg_check(tile, headers[index], (32'h1357_9BDF * (tile + 1) + index) & masks[index], "own header value");
+        reg_check(tile, headers[index], header_pattern(tile, index) & masks[index], "own header value");
 
     // half node writes, tile 5 untouched since reset
     void'(ahb_post(1'b1, tile_address(5, node_offset(3, 1'b1)), 32'h8123_4567, EXPECT_OKAY));
@@ -1283,7 +1292,7 @@ module mrt_tb;
     reg_check(2, REG_SIZE, 32'h0003_0007, "SIZE after a write to another slave");
     reg_check(2, REG_STATUS, 32'h0, "STATUS after a START to another slave");
     ahb_gap_max = 2;
-    reg_check(6, REG_CHANNEL, (32'h1357_9BDF * 7 + 1) & 32'hFFFF, "CHANNEL with idle cycles between transfers");
+    reg_check(6, REG_CHANNEL, header_pattern(6, 1) & masks[1], "CHANNEL with idle cycles between transfers");
     idle_select = 1'b0;
 
     // busy tile 3 waits on its first residual

@@ -34,7 +34,22 @@ export MRT_UTILIZATION  = 58
 export MRT_ASPECT       = 2.2
 export MRT_PIN_LAYER_H  = M4
 export MRT_PIN_LAYER_V  = M5
-export MRT_ROW_BAND_UM  = 84
+
+# Pins as side:from:to:patterns, along the edge in fractions or in um from
+# its middle ("m"). The row pins follow the row SRAM beside the west edge,
+# which is 84 um tall and centred on the tile, with its read data in the
+# lower half. The node pins sit at mid-height, where both node SRAMs of the
+# pair have their read data.
+export MRT_PINS = \
+  N:0.05:0.95:ctx_valid,ctx_ready,ctx_data*,res_valid,res_ready,res_data* \
+  S:0.05:0.40:core_rst_n,scan_en,scan_mode,scan_in*,scan_out* \
+  S:0.45:0.55:core_clk \
+  S:0.60:0.95:smp_valid,smp_ready,smp_data* \
+  W:-42m:-3.4m:row_in_valid,row_in_data* \
+  W:-3.4m:35.3m:row_credit,row_out_valid,row_out_data* \
+  W:0.005:-43m:cfg_* \
+  E:-10m:10m:node_data* \
+  E:10m:13m:node_read,node_addr*
 
 # Unit regions, name:instance-prefix:x:y:width with the centre and width in
 # fractions of the core

@@ -70,29 +70,25 @@ proc spread_pins {names side from to} {
   }
 }
 
-# Decoder lanes along the north edge, west to east
-set north [pin_list {ctx_valid ctx_ready ctx_data* res_valid res_ready res_data*}]
-spread_pins $north N [expr {0.05 * $die_width}] [expr {0.95 * $die_width}]
+# Each entry of MRT_PINS is side:from:to:patterns. The span runs along the
+# edge, west to east or south to north, in fractions of the edge, or in um
+# from the middle of the edge when it ends in "m".
+proc edge_position {value length} {
+  if {[string match *m $value]} {
+    return [expr {$length / 2.0 + [string trimright $value m]}]
+  }
+  return [expr {$value * $length}]
+}
 
-# Test and reset pins, the clock and the sample lane along the south edge
-set test [pin_list {core_rst_n scan_en scan_mode scan_in* scan_out*}]
-spread_pins $test S [expr {0.05 * $die_width}] [expr {0.40 * $die_width}]
-spread_pins [pin_list core_clk] S [expr {0.45 * $die_width}] [expr {0.55 * $die_width}]
-spread_pins [pin_list {smp_valid smp_ready smp_data*}] S [expr {0.60 * $die_width}] [expr {0.95 * $die_width}]
-
-# Row pins face the row SRAM, which stands centred on the west edge with its
-# read data in the lower half and its write data in the upper half.
-set band_low [expr {($die_height - $::env(MRT_ROW_BAND_UM)) / 2}]
-set band_middle [expr {$band_low + $::env(MRT_ROW_BAND_UM) * 0.46}]
-set band_high [expr {$band_low + $::env(MRT_ROW_BAND_UM) * 0.92}]
-spread_pins [pin_list {row_in_valid row_in_data*}] W $band_low $band_middle
-spread_pins [pin_list {row_credit row_out_valid row_out_data*}] W $band_middle $band_high
-spread_pins [pin_list cfg_*] W 0.5 [expr {$band_low - 0.5}]
-
-# Node pins at mid-height, where both node SRAMs have their read data
-set middle [expr {$die_height / 2}]
-spread_pins [pin_list node_data*] E [expr {$middle - 10}] [expr {$middle + 10}]
-spread_pins [pin_list {node_read node_addr*}] E [expr {$middle + 10}] [expr {$middle + 13}]
+foreach entry $::env(MRT_PINS) {
+  lassign [split $entry :] side from to patterns
+  set length [expr {$side in {N S} ? $die_width : $die_height}]
+  set names [pin_list [split $patterns ,]]
+  if {![llength $names]} {
+    mrt_fail "pin entry $entry matches no port"
+  }
+  spread_pins $names $side [edge_position $from $length] [edge_position $to $length]
+}
 
 set unplaced 0
 foreach bterm [$block getBTerms] {

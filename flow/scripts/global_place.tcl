@@ -6,6 +6,10 @@ mrt_check_unconstrained
 mrt_check_macros
 mrt_check_supplies
 
+# Port buffers first, so that the timing-driven placer sees the scan_en tree
+# and the pin nets buffered as they will be.
+buffer_ports
+
 global_placement -timing_driven -density $::env(PLACE_DENSITY) -pad_left 1 -pad_right 1
 
 # The unit regions only guide global placement. Repair buffers join no
