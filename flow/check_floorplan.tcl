@@ -250,7 +250,7 @@ if {$level eq "tile"} {
   # Macros by lane
   set lanes {}
   foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock] || ![regexp {g_lane\[(\d+)\]} [$inst getName] -> lane]} continue
+    if {![[$inst getMaster] isBlock] || ![regexp {g_lane\\?\[(\d+)\\?\]} [$inst getName] -> lane]} continue
     switch [[$inst getMaster] getName] {
       mrt_tile { dict set lanes $lane tile $inst }
       fakeram_256x128 { dict set lanes $lane row $inst }

@@ -12,6 +12,7 @@ sys.path.insert(0, str(Path(__file__).resolve().parent))
 
 from mrt_model import (  # noqa: E402
     ERROR_BITS,
+    STATUS_DONE,
     TRUE_ERROR_BITS,
     GroupDecoder,
     GroupHeader,
@@ -21,6 +22,7 @@ from mrt_model import (  # noqa: E402
     decision_word,
     decode_group,
     encode_group,
+    fits_signed,
     leaf_word,
     pack_signed,
     predict,
@@ -615,6 +617,159 @@ def extremes():
     return header, nodes, encode_with(header, nodes, choose), description
 
 
+# random content
+
+SPECIAL_SYMBOLS = (0, 1, 2, 0xFFFFFFFE, 0xFFFFFFFF, 0x80000000, 0x7FFFFFFF)
+WIDE_MULTIPLIERS = (2, 3, 255, 256, 257, 4095, 32767, 32768, 32769, 65535, 65536)
+SPLIT_EXTREMES = (-(1 << 31), (1 << 31) - 1, -1, 0)
+
+
+def random_weighted(rng):
+    """Parameters with p3d and p3e set, so that every WP register field matters."""
+    fields = [rng.randrange(32) for _ in range(7)]
+    fields[5] = rng.randrange(1, 32)
+    fields[6] = rng.randrange(1, 32)
+    return WeightedParameters(*fields, w=tuple(rng.randrange(16) for _ in range(4)))
+
+
+def wide_multiplier(rng):
+    roll = rng.random()
+    if roll < 0.3:
+        return rng.choice(WIDE_MULTIPLIERS)
+    if roll < 0.7:
+        return rng.randrange(1 << 13, 1 << 16) + 1
+    return rng.randrange(1, 1 << rng.randrange(1, 17)) + 1
+
+
+def random_leaf(rng, context, wide):
+    """A leaf of any predictor; wide leaves take large multipliers and offsets."""
+    predictor = 6 if rng.random() < 0.3 else rng.randrange(16)
+    if wide:
+        multiplier = wide_multiplier(rng)
+        offset = rng.randrange(-(1 << 31), 1 << 31)
+    elif rng.random() < 0.7:
+        multiplier = 1
+        offset = rng.randrange(-64, 65)
+    else:
+        multiplier = rng.choice((1, 2, 3, 7, 64, 1000))
+        offset = rng.choice((0, rng.randrange(-40000, 40001), rng.randrange(-(1 << 31), 1 << 31)))
+    return leaf_word(context, predictor, multiplier, offset)
+
+
+def random_tree(rng, samples, depth, wide):
+    """Tree of random shape; each split falls at a random quantile of the samples that reach it."""
+    nodes = [None]
+    pending = [(0, samples, 0)]
+    while pending:
+        index, members, level = pending.pop(0)
+        if level == depth or (level > 1 and rng.random() < 0.1) or len(nodes) + 2 > 255:
+            nodes[index] = random_leaf(rng, rng.randrange(256), wide)
+            continue
+        property_number = rng.randrange(16)
+        values = sorted(sample.properties[property_number] for sample in members)
+        if values and rng.random() < 0.95:
+            split = values[rng.randrange(len(values) // 5, len(values) - len(values) // 5)] - rng.randrange(2)
+            split = max(-(1 << 31), min((1 << 31) - 1, split))
+        else:
+            split = rng.choice(SPLIT_EXTREMES)
+        left = len(nodes)
+        nodes += [None, None]
+        nodes[index] = decision_word(property_number, left, split)
+        pending.append((left, [sample for sample in members if sample.properties[property_number] > split], level + 1))
+        pending.append((left + 1, [sample for sample in members if sample.properties[property_number] <= split],
+                        level + 1))
+    return nodes
+
+
+def noisy_picture(rng, width, height):
+    image = picture(rng, width, height, rng.randrange(-28000, 28000), rng.choice((50, 900, 6000)),
+                    rng.choice((0, 3, 40, 2000)))
+    for row in image:
+        for x in range(width):
+            roll = rng.random()
+            if roll < 0.05:
+                row[x] = rng.choice((SAMPLE_MIN, SAMPLE_MAX))
+            elif roll < 0.1:
+                row[x] = rng.randrange(SAMPLE_MIN, SAMPLE_MAX + 1)
+    return image
+
+
+# (width, height, tree depth) of each random case
+RANDOM_SHAPES = ((256, 3, 5), (97, 6, 4), (64, 8, 6), (33, 12, 3), (256, 2, 6), (17, 20, 5), (5, 40, 4),
+                 (2, 64, 3))
+
+
+def random_case(index):
+    """Random tree, leaves and parameters; residuals follow a noisy picture or are drawn at random."""
+    rng = random.Random(0x524E4400 + index)
+    width, height, depth = RANDOM_SHAPES[index]
+    header = GroupHeader(width, height, channel=rng.randrange(1 << 16), stream=rng.randrange(1 << 20),
+                         weighted=random_weighted(rng))
+    image = noisy_picture(rng, width, height)
+    nodes = random_tree(rng, exact_samples(header, image), depth, wide=False)
+    guide = follow(image)
+
+    def choose(state):
+        roll = rng.random()
+        if roll < 0.04:
+            return rng.choice(SPECIAL_SYMBOLS)
+        if roll < 0.08:
+            return rng.randrange(1 << 32)
+        if roll < 0.2:
+            return pack_signed(rng.randrange(-300, 301))
+        return guide(state)
+
+    registers = " ".join(word(value) for value in header.weighted.registers())
+    description = f"random tree of depth {depth}, WP0 to WP2 {registers}"
+    return header, nodes, encode_with(header, nodes, choose), description
+
+
+def in_range_residual(rng, leaf, prediction):
+    """Residual that puts the exact value in range, however large the offset and multiplier."""
+    base = leaf.offset + prediction
+    for _ in range(100):
+        low = rng.randrange(SAMPLE_MIN, SAMPLE_MAX + 2 - leaf.multiplier)
+        residual = -((base - low) // leaf.multiplier)
+        if fits_signed(residual, 32):
+            return residual
+    raise RuntimeError("no in-range residual for this leaf")
+
+
+def column_tree(rng, width, depth):
+    """Balanced tree on x, so that every leaf takes an equal share of the columns."""
+    nodes = [None]
+    pending = [(0, 0, width, 0)]
+    while pending:
+        index, low, high, level = pending.pop(0)
+        if level == depth or high - low < 2:
+            nodes[index] = random_leaf(rng, rng.randrange(256), wide=True)
+            continue
+        middle = (low + high) // 2
+        left = len(nodes)
+        nodes += [None, None]
+        nodes[index] = decision_word(3, left, middle - 1)
+        pending.append((left, middle, high, level + 1))
+        pending.append((left + 1, low, middle, level + 1))
+    return nodes
+
+
+def multiply_case(index):
+    """Large products cancelled by large offsets, with every sample in range."""
+    rng = random.Random(0x4D554C00 + index)
+    width, height = ((256, 2), (48, 6))[index]
+    header = GroupHeader(width, height, channel=index, stream=7 * index, weighted=random_weighted(rng))
+    image = picture(rng, width, height, rng.randrange(-8000, 8000), 800, 10)
+    nodes = column_tree(rng, width, 4)
+
+    def choose(state):
+        return pack_signed(in_range_residual(rng, state.leaf, state.prediction))
+
+    symbols = encode_with(header, nodes, choose)
+    if decode_group(header, nodes, symbols).status != STATUS_DONE:
+        raise RuntimeError(f"multiply_{index} flags a sample")
+    return header, nodes, symbols, "multipliers to 65536 and offsets to 2^31, every sample in range"
+
+
 def group_cases():
     cases = {}
     for index in range(8):
@@ -631,6 +786,10 @@ def group_cases():
     cases["range_error"] = range_error()
     cases["wp_overflow"] = wp_overflow()
     cases["extremes"] = extremes()
+    for index in range(len(RANDOM_SHAPES)):
+        cases[f"random_{index}"] = random_case(index)
+    for index in range(2):
+        cases[f"multiply_{index}"] = multiply_case(index)
     return cases
 
 

@@ -1,9 +1,10 @@
-// Weighted (self-correcting) predictor of the modular sub-bitstream. The error
-// sums of each sub-predictor become a weight over three stages, the fourth
-// scales the weights to five bits, and the remaining stages blend the four
-// sub-predictions, which are formed beside the weights. Starts come at least
-// ten cycles apart, so every stage register holds until the next start reaches
-// it, and later stages read earlier registers directly instead of copying them.
+// Weighted (self-correcting) predictor of the modular sub-bitstream, eight
+// cycles from start to done. The four error weights are still formed side by
+// side in cycles 0 to 3, because that chain sets the latency. One shared
+// carry-save multiplier does the rest: q1, q2 and q3 in cycles 0 to 2, the
+// blend numerator in cycle 4 and the blend product in cycle 6. Starts must
+// come at least eight cycles apart (the tile keeps them 13 apart), because
+// every product reuses the same tree and kept rows.
 module mrt_weighted_predictor
   import mrt_pkg::*;
 (
@@ -59,16 +60,10 @@ module mrt_weighted_predictor
   localparam table_t DIVISION = division_table(1);
   localparam table_t TRIPLE = division_table(3);
 
-  // Pipeline depth
-  //
-  // With six stages the numerator and the blend product take one cycle each.
-  // A WP_LATENCY of 7 registers the blend in carry-save form before its final
-  // add, and 8 does the same for the numerator. Other values are not supported.
+
+  // The shared multiplier's schedule is fixed, so WP_LATENCY must be 8.
 
   localparam int LAST = WP_LATENCY;
-  localparam bit SPLIT_BLEND = WP_LATENCY >= 7;
-  localparam bit SPLIT_NUMERATOR = WP_LATENCY >= 8;
-  localparam int NUMERATOR_STAGE = SPLIT_NUMERATOR ? 6 : 5;
 
   // Stage valids and clock gates
 
@@ -96,6 +91,7 @@ module mrt_weighted_predictor
   end
 
   assign done = stage_valid[LAST];
+
 
   // Stage 0: inputs
 
@@ -205,7 +201,7 @@ module mrt_weighted_predictor
     end
   end
 
-  // Stage 1: true errors after the edge rules
+  // Stage 1: true errors after the edge rules, clamp bounds and steps
 
   logic signed [TRUE_ERROR_W-1:0] true_n;
   logic signed [TRUE_ERROR_W-1:0] true_nw;
@@ -219,33 +215,22 @@ module mrt_weighted_predictor
   assign true_w = s0_first_col ? '0 : s0_terr_w;
   assign sign_mix = (true_n ^ true_w) | (true_n ^ true_nw);
 
-  logic signed [25:0] s1_true_sum_1;
-  logic signed [25:0] s1_true_sum_2;
-  logic signed [TRUE_ERROR_W-1:0] s1_true_n;
-  logic signed [TRUE_ERROR_W-1:0] s1_true_nw;
-  logic signed [TRUE_ERROR_W-1:0] s1_true_ne;
   logic signed [16:0] s1_north_step;
   logic signed [16:0] s1_west_step;
-  logic [6:0] s1_p3_sum;
   logic signed [17:0] s1_gradient;
   logic signed [15:0] s1_low;
   logic signed [15:0] s1_high;
   logic s1_keep;
 
   always_ff @(posedge stage_clk[1]) begin
-    s1_true_sum_1 <= 26'(true_w) + 26'(true_n) + 26'(true_ne);
-    s1_true_sum_2 <= 26'(true_w) + 26'(true_n) + 26'(true_nw);
-    s1_true_n <= true_n;
-    s1_true_nw <= true_nw;
-    s1_true_ne <= true_ne;
     s1_north_step <= 17'(s0_n) - 17'(s0_nn);
     s1_west_step <= 17'(s0_w) - 17'(s0_nw);
-    s1_p3_sum <= 7'(p3a) + 7'(p3b) + 7'(p3c);
     s1_gradient <= 18'(s0_w) + 18'(s0_ne) - 18'(s0_n);
     s1_low <= (s0_w < s0_ne) ? ((s0_w < s0_n) ? s0_w : s0_n) : ((s0_ne < s0_n) ? s0_ne : s0_n);
     s1_high <= (s0_w > s0_ne) ? ((s0_w > s0_n) ? s0_w : s0_n) : ((s0_ne > s0_n) ? s0_ne : s0_n);
     s1_keep <= ~sign_mix[TRUE_ERROR_W-1] & (|sign_mix);
   end
+
 
   // Stage 2: shift, table look-up and the two rows of w * L
   //
@@ -306,112 +291,6 @@ module mrt_weighted_predictor
     end
   end
 
-  // Stage 2: q1, q2 and the q3 tree
-  //
-  // q = base - ((x * p) >> 5) is formed as (32 * base + 31 - x * p) >> 5, and
-  // -x * p as ~x * p + p, so that one carry-propagate add gives it. Signed
-  // rows have their sign bit inverted and the sign extensions gathered into
-  // one constant row.
-
-  localparam int Q12_W = 32;
-  localparam int Q3_W = 33;
-
-  localparam logic [Q12_W-1:0] Q12_CONSTANT = Q12_W'(-(64'd31 << 25) - (64'd1 << 23));
-  localparam logic [Q3_W-1:0] Q3_CONSTANT =
-    Q3_W'(-(64'd3 * (64'd31 << 23)) - (64'd2 * (64'd31 << 19)) - (64'd1 << 23));
-
-  logic [7:0][Q12_W-1:0] q1_rows;
-  logic [7:0][Q12_W-1:0] q2_rows;
-  logic [27:0][Q3_W-1:0] q3_rows;
-
-  for (genvar j = 0; j < 5; j++) begin : g_q_rows
-    logic [25:0] row_1;
-    logic [25:0] row_2;
-    logic [TRUE_ERROR_W-1:0] row_nw;
-    logic [TRUE_ERROR_W-1:0] row_n;
-    logic [TRUE_ERROR_W-1:0] row_ne;
-    logic [16:0] row_north;
-    logic [16:0] row_west;
-
-    assign row_1 = p1[j] ? ~s1_true_sum_1 : '0;
-    assign row_2 = p2[j] ? ~s1_true_sum_2 : '0;
-    assign q1_rows[j] = Q12_W'({~row_1[25], row_1[24:0]}) << j;
-    assign q2_rows[j] = Q12_W'({~row_2[25], row_2[24:0]}) << j;
-
-    // the p terms of q3 are summed in stage 1
-    assign row_nw = p3a[j] ? ~s1_true_nw : '0;
-    assign row_n = p3b[j] ? ~s1_true_n : '0;
-    assign row_ne = p3c[j] ? ~s1_true_ne : '0;
-    assign row_north = p3d[j] ? s1_north_step : '0;
-    assign row_west = p3e[j] ? s1_west_step : '0;
-    assign q3_rows[j] = Q3_W'({~row_nw[23], row_nw[22:0]}) << j;
-    assign q3_rows[5+j] = Q3_W'({~row_n[23], row_n[22:0]}) << j;
-    assign q3_rows[10+j] = Q3_W'({~row_ne[23], row_ne[22:0]}) << j;
-    assign q3_rows[15+j] = Q3_W'({~row_north[16], row_north[15:0]}) << (j + 3);
-    assign q3_rows[20+j] = Q3_W'({~row_west[16], row_west[15:0]}) << (j + 3);
-  end
-
-  assign q1_rows[5] = Q12_W'({~s0_n[15], s0_n[14:0], 8'h1f});
-  assign q1_rows[6] = Q12_W'(p1);
-  assign q1_rows[7] = Q12_CONSTANT;
-  assign q2_rows[5] = Q12_W'({~s0_w[15], s0_w[14:0], 8'h1f});
-  assign q2_rows[6] = Q12_W'(p2);
-  assign q2_rows[7] = Q12_CONSTANT;
-  assign q3_rows[25] = Q3_W'({~s0_n[15], s0_n[14:0], 8'h1f});
-  assign q3_rows[26] = Q3_W'(s1_p3_sum);
-  assign q3_rows[27] = Q3_CONSTANT;
-
-  logic [Q12_W-1:0] q1_sum;
-  logic [Q12_W-1:0] q1_carry;
-  logic [Q12_W-1:0] q2_sum;
-  logic [Q12_W-1:0] q2_carry;
-  logic [Q3_W-1:0] q3_sum;
-  logic [Q3_W-1:0] q3_carry;
-  logic [Q12_W-1:0] q1_total;
-  logic [Q12_W-1:0] q2_total;
-
-  mrt_wp_compress #(
-    .ROWS(8),
-    .WIDTH(Q12_W)
-  ) u_q1 (
-    .rows(q1_rows),
-    .sum(q1_sum),
-    .carry(q1_carry)
-  );
-
-  mrt_wp_compress #(
-    .ROWS(8),
-    .WIDTH(Q12_W)
-  ) u_q2 (
-    .rows(q2_rows),
-    .sum(q2_sum),
-    .carry(q2_carry)
-  );
-
-  mrt_wp_compress #(
-    .ROWS(28),
-    .WIDTH(Q3_W)
-  ) u_q3 (
-    .rows(q3_rows),
-    .sum(q3_sum),
-    .carry(q3_carry)
-  );
-
-  assign q1_total = q1_sum + q1_carry;
-  assign q2_total = q2_sum + q2_carry;
-
-  logic signed [26:0] s2_q1;
-  logic signed [26:0] s2_q2;
-  logic [Q3_W-1:0] s2_q3_sum;
-  logic [Q3_W-1:0] s2_q3_carry;
-
-  always_ff @(posedge stage_clk[2]) begin
-    s2_q1 <= q1_total[Q12_W-1:5];
-    s2_q2 <= q2_total[Q12_W-1:5];
-    s2_q3_sum <= q3_sum;
-    s2_q3_carry <= q3_carry;
-  end
-
   // Stage 3: weights less four and their total in carry-save form
 
   logic [PRODUCT_W-1:0] s3_scaled [4];
@@ -457,15 +336,6 @@ module mrt_weighted_predictor
   always_ff @(posedge stage_clk[3]) begin
     s3_total_sum <= total_sum;
     s3_total_carry <= total_carry;
-  end
-
-  logic [Q3_W-1:0] q3_total;
-  logic signed [27:0] s3_q3;
-
-  assign q3_total = s2_q3_sum + s2_q3_carry;
-
-  always_ff @(posedge stage_clk[3]) begin
-    s3_q3 <= q3_total[Q3_W-1:5];
   end
 
   // Stage 4: weights scaled to five bits
@@ -519,14 +389,18 @@ module mrt_weighted_predictor
     end
   end
 
-  // Stage 5: blend numerator and the Booth digits of the reciprocal
+  // Stage 5: blend numerator rows and the Booth digits of the reciprocal
 
   logic signed [SUBPRED_W-1:0] q [4];
+  logic signed [26:0] s2_q1;
+  logic signed [26:0] s3_q2;
+  logic signed [27:0] s4_q3;
 
   assign q[0] = SUBPRED_W'($signed({s1_gradient, 3'b000}));
   assign q[1] = SUBPRED_W'(s2_q1);
-  assign q[2] = SUBPRED_W'(s2_q2);
-  assign q[3] = s3_q3;
+  assign q[2] = SUBPRED_W'(s3_q2);
+  assign q[3] = s4_q3;
+
 
   // The share total V only enters the numerator as V >> 1, and it comes too
   // late for the tree. We add up 2 * numerator instead, as the sum of
@@ -578,33 +452,6 @@ module mrt_weighted_predictor
   assign parity = s4_share[0][0] ^ s4_share[1][0] ^ s4_share[2][0] ^ s4_share[3][0];
   assign numerator_rows[12] = parity ? DOUBLE_CONSTANT - DOUBLE_W'(1) : DOUBLE_CONSTANT;
 
-  logic [DOUBLE_W-1:0] numerator_sum;
-  logic [DOUBLE_W-1:0] numerator_carry;
-  logic [DOUBLE_W-1:0] numerator_double;
-  logic [DOUBLE_W-1:0] double_sum;
-  logic [DOUBLE_W-1:0] double_carry;
-
-  mrt_wp_compress #(
-    .ROWS(13),
-    .WIDTH(DOUBLE_W)
-  ) u_numerator (
-    .rows(numerator_rows),
-    .sum(numerator_sum),
-    .carry(numerator_carry)
-  );
-
-  if (SPLIT_NUMERATOR) begin : g_numerator_stage
-    always_ff @(posedge stage_clk[5]) begin
-      double_sum <= numerator_sum;
-      double_carry <= numerator_carry;
-    end
-  end else begin : g_numerator_direct
-    assign double_sum = numerator_sum;
-    assign double_carry = numerator_carry;
-  end
-
-  assign numerator_double = double_sum + double_carry;
-
   // Booth digits of the reciprocal L(V - 1), decoded here to keep the fanout
   // of the blend rows short
 
@@ -621,10 +468,6 @@ module mrt_weighted_predictor
   logic [DIGITS-1:0] s5_single;
   logic [DIGITS-1:0] s5_double;
 
-  always_ff @(posedge stage_clk[NUMERATOR_STAGE]) begin
-    numerator <= numerator_double[DOUBLE_W-1:1];
-  end
-
   always_ff @(posedge stage_clk[5]) begin
     for (int k = 0; k < DIGITS; k++) begin
       s5_negative[k] <= recoded[2*k+2];
@@ -632,6 +475,7 @@ module mrt_weighted_predictor
       s5_double[k] <= (recoded[2*k +: 3] == 3'b100) | (recoded[2*k +: 3] == 3'b011);
     end
   end
+
 
   // Last stages: blend product, clamp and rounding
   //
@@ -671,29 +515,170 @@ module mrt_weighted_predictor
   assign blend_rows[DIGITS] = negative_ones;
   assign blend_rows[DIGITS+1] = BOOTH_CONSTANT;
 
-  logic [BLEND_W-1:0] product_sum;
-  logic [BLEND_W-1:0] product_carry;
+  // Shared multiplier
+  //
+  // Each product is reduced to carry-save form in one cycle and added up from
+  // the kept rows in the next: q1 in cycles 0 and 1, q2 in 1 and 2, q3 in 2
+  // and 3, the numerator in 4 and 5, and the blend in 6, whose final add is
+  // the clamp stage. The q terms are (32 * base + 31 - x * p) >> 5 with
+  // -x * p taken as ~x * p + p and p in radix-4 Booth digits. The NN and NW
+  // steps of q3 enter with a plus sign, so they are not inverted.
+
+  localparam int UNIT_ROWS = 17;
+  localparam int FACTOR_W = TRUE_ERROR_W;
+  localparam int PRODUCT_ROW_W = FACTOR_W + 1;
+  localparam logic [DOUBLE_W-1:0] Q_CONSTANT =
+    DOUBLE_W'(-(64'd5 * ((64'd1 << 24) + (64'd1 << 26) + (64'd1 << 28))) - (64'd1 << 23));
+
+  logic q_mode;
+
+  assign q_mode = |stage_valid[2:0];
+
+  // slot operands by cycle
+
+  logic [FACTOR_W-1:0] multiplicand [5];
+  logic [4:0] factor [5];
+  logic signed [15:0] base;
+  logic [6:0] factor_total;
+
+  assign multiplicand[0] = stage_valid[2] ? ~true_nw : ~true_w;
+  assign multiplicand[1] = ~true_n;
+  assign multiplicand[2] = stage_valid[1] ? ~true_nw : ~true_ne;
+  assign multiplicand[3] = FACTOR_W'($signed({s1_north_step, 3'b000}));
+  assign multiplicand[4] = FACTOR_W'($signed({s1_west_step, 3'b000}));
+
+  assign factor[0] = stage_valid[0] ? p1 : stage_valid[1] ? p2 : p3a;
+  assign factor[1] = stage_valid[0] ? p1 : stage_valid[1] ? p2 : p3b;
+  assign factor[2] = stage_valid[0] ? p1 : stage_valid[1] ? p2 : p3c;
+  assign factor[3] = stage_valid[2] ? p3d : 5'd0;
+  assign factor[4] = stage_valid[2] ? p3e : 5'd0;
+
+  assign base = stage_valid[1] ? s0_w : s0_n;
+  assign factor_total = 7'(factor[0]) + 7'(factor[1]) + 7'(factor[2]);
+
+  // product rows
+
+  logic [DOUBLE_W-1:0] product_rows [15];
+
+  for (genvar s = 0; s < 5; s++) begin : g_slot
+    logic [6:0] recoded_factor;
+    logic [1:0] negative_one;
+
+    assign recoded_factor = {1'b0, factor[s], 1'b0};
+
+    for (genvar k = 0; k < 3; k++) begin : g_digit
+      logic [2:0] digit;
+      logic negative;
+      logic [PRODUCT_ROW_W-1:0] magnitude;
+      logic [PRODUCT_ROW_W-1:0] row;
+      logic [DOUBLE_W-1:0] placed;
+
+      assign digit = recoded_factor[2*k +: 3];
+      assign negative = digit[2] & ~(digit[1] & digit[0]);
+      assign magnitude = (digit[1] ^ digit[0]) ? PRODUCT_ROW_W'($signed(multiplicand[s])) :
+                         ((digit == 3'b100) | (digit == 3'b011)) ? PRODUCT_ROW_W'($signed(multiplicand[s])) << 1 : '0;
+      assign row = negative ? ~magnitude : magnitude;
+      assign placed = DOUBLE_W'({~row[PRODUCT_ROW_W-1], row[PRODUCT_ROW_W-2:0]}) << (2 * k);
+
+      if (k == 0) begin : g_first
+        assign product_rows[3*s+k] = placed;
+      end else begin : g_next
+        assign product_rows[3*s+k] = placed | (DOUBLE_W'(negative_one[k-1]) << (2 * k - 2));
+      end
+
+      if (k < 2) begin : g_negative
+        assign negative_one[k] = negative;
+      end
+    end
+  end
+
+  // rows by cycle
+
+  logic [UNIT_ROWS-1:0][BLEND_W-1:0] unit_rows;
+  logic [BLEND_W-1:0] unit_sum;
+  logic [BLEND_W-1:0] unit_carry;
+
+  for (genvar r = 0; r < UNIT_ROWS; r++) begin : g_unit_row
+    logic [BLEND_W-1:0] q_row;
+    logic [BLEND_W-1:0] numerator_row;
+    logic [BLEND_W-1:0] blend_row;
+
+    if (r < 15) begin : g_product
+      assign q_row = BLEND_W'(product_rows[r]);
+    end else if (r == 15) begin : g_base
+      assign q_row = BLEND_W'({~base[15], base[14:0], 8'h1f});
+    end else begin : g_constant
+      assign q_row = BLEND_W'(Q_CONSTANT | DOUBLE_W'(factor_total));
+    end
+
+    if (r < 13) begin : g_shared
+      assign numerator_row = BLEND_W'(numerator_rows[r]);
+      assign blend_row = blend_rows[r];
+    end else begin : g_q_only
+      assign numerator_row = '0;
+      assign blend_row = '0;
+    end
+
+    assign unit_rows[r] = ({BLEND_W{q_mode}} & q_row) |
+                          ({BLEND_W{stage_valid[4]}} & numerator_row) |
+                          ({BLEND_W{stage_valid[6]}} & blend_row);
+  end
+
+  mrt_wp_compress #(
+    .ROWS(UNIT_ROWS),
+    .WIDTH(BLEND_W)
+  ) u_unit (
+    .rows(unit_rows),
+    .sum(unit_sum),
+    .carry(unit_carry)
+  );
+
+  // kept rows
+
+  logic [BLEND_W-1:0] kept_sum;
+  logic [BLEND_W-1:0] kept_carry;
+  logic kept_clk;
+
+  mrt_clock_gate u_kept_gate (
+    .clk(core_clk),
+    .enable(q_mode | stage_valid[4] | stage_valid[6] | ~rst_n),
+    .test_enable(scan_en),
+    .gated_clk(kept_clk)
+  );
+
+  always_ff @(posedge kept_clk) begin
+    kept_sum <= unit_sum;
+    kept_carry <= unit_carry;
+  end
+
+  // final adds of q1, q2, q3 and the numerator
+
+  logic [DOUBLE_W-1:0] unit_total;
+
+  assign unit_total = kept_sum[DOUBLE_W-1:0] + kept_carry[DOUBLE_W-1:0];
+
+  always_ff @(posedge stage_clk[2]) begin
+    s2_q1 <= unit_total[31:5];
+  end
+
+  always_ff @(posedge stage_clk[3]) begin
+    s3_q2 <= unit_total[31:5];
+  end
+
+  always_ff @(posedge stage_clk[4]) begin
+    s4_q3 <= unit_total[32:5];
+  end
+
+  always_ff @(posedge stage_clk[6]) begin
+    numerator <= unit_total[DOUBLE_W-1:1];
+  end
+
   logic [BLEND_W-1:0] blend_sum;
   logic [BLEND_W-1:0] blend_carry;
 
-  mrt_wp_compress #(
-    .ROWS(DIGITS + 2),
-    .WIDTH(BLEND_W)
-  ) u_blend (
-    .rows(blend_rows),
-    .sum(product_sum),
-    .carry(product_carry)
-  );
+  assign blend_sum = kept_sum;
+  assign blend_carry = kept_carry;
 
-  if (SPLIT_BLEND) begin : g_blend_stage
-    always_ff @(posedge stage_clk[NUMERATOR_STAGE+1]) begin
-      blend_sum <= product_sum;
-      blend_carry <= product_carry;
-    end
-  end else begin : g_blend_direct
-    assign blend_sum = product_sum;
-    assign blend_carry = product_carry;
-  end
 
   // The blend is the upper part of sum + carry. Its rounding and its
   // comparisons with the clamp bounds are added up beside it from the same

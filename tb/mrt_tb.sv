@@ -359,6 +359,7 @@ module mrt_tb;
   longint      longest_gap [LANES] = '{default: 0};
   int unsigned lane_random [LANES] = '{default: 1};
   int          smp_stall_left [LANES] = '{default: 0};
+  int          tail_keep [LANES] = '{default: 0};
 
   logic [LANES-1:0]     ctx_ready_next = '1;
   logic [LANES-1:0]     res_valid_next = '0;
@@ -478,7 +479,7 @@ module mrt_tb;
     end
 
     // watchdogs
-    if (lane_hold[lane])
+    if (lane_hold[lane] || (tail_keep[lane] > 0 && smp_count[lane] >= lane_samples[lane] - tail_keep[lane]))
       last_progress[lane] = core_cycle;
     if (lane_started[lane] && !lane_hold[lane] && smp_count[lane] < lane_samples[lane]
         && core_cycle - last_progress[lane] > STALL_CYCLES)
@@ -512,6 +513,10 @@ module mrt_tb;
     end else begin
       smp_ready_next[lane] = smp_stall_pct[lane] == 0 || lane_draw(lane, 100) >= smp_stall_pct[lane];
     end
+
+    // the last samples of a group wait in the queue until the test lets them go
+    if (tail_keep[lane] > 0 && lane_armed[lane] && smp_count[lane] >= lane_samples[lane] - tail_keep[lane])
+      smp_ready_next[lane] = 1'b0;
   endfunction
 
   always @(posedge core_clk) begin
@@ -893,6 +898,17 @@ module mrt_tb;
   // Groups through AHB
   // ---------------------------------------------------------------------
 
+  // The header is read back after the tree, so that a node write landing
+  // in a header register shows up here.
+  task automatic header_check(int lane);
+    reg_check(lane, REG_SIZE, lane_size[lane], "SIZE before START");
+    reg_check(lane, REG_CHANNEL, lane_channel[lane], "CHANNEL before START");
+    reg_check(lane, REG_STREAM, lane_stream[lane], "STREAM before START");
+    reg_check(lane, REG_WP0, lane_wp0[lane], "WP0 before START");
+    reg_check(lane, REG_WP1, lane_wp1[lane], "WP1 before START");
+    reg_check(lane, REG_WP2, lane_wp2[lane], "WP2 before START");
+  endtask
+
   task automatic group_program(int lane, bit start = 1'b1);
     int last;
     void'(ahb_post(1'b1, tile_address(lane, REG_STATUS), CLEAR_ALL, EXPECT_OKAY));
@@ -908,6 +924,7 @@ module mrt_tb;
     end
     last = ahb_post(1'b1, tile_address(lane, REG_IRQ_ENABLE), lane_irq_enable[lane], EXPECT_OKAY);
     ahb_wait(last);
+    header_check(lane);
     group_arm(lane);
     if (start)
       group_start(lane);
@@ -964,6 +981,25 @@ module mrt_tb;
     lane_started[lane] = 1'b0;
   endtask
 
+  // With the last samples held in the queue the tile is still busy: START
+  // is refused and DONE stays clear, while RANGE_ERROR is already final.
+  task automatic group_tail(int lane);
+    logic [31:0] status;
+    longint since = core_cycle;
+    while (res_count[lane] < lane_samples[lane] && core_cycle - since < 400)
+      @(posedge core_clk);
+    repeat (20) @(posedge core_clk);
+    if (smp_count[lane] != lane_samples[lane] - tail_keep[lane] || smp_valid[lane] !== 1'b1)
+      fail($sformatf("lane %0d %s: %0d of %0d samples taken and smp_valid %b with the last %0d held", lane,
+                     lane_case[lane], smp_count[lane], lane_samples[lane], smp_valid[lane], tail_keep[lane]));
+    expect_error(1'b1, lane, REG_CTRL, 32'h1, "START with the last samples still queued");
+    reg_read(lane, REG_STATUS, status);
+    if (status !== (BUSY | (lane_final[lane] & RANGE_ERROR)))
+      fail($sformatf("lane %0d %s: STATUS 0x%h with the last %0d samples queued, expected 0x%h", lane,
+                     lane_case[lane], status, tail_keep[lane], BUSY | (lane_final[lane] & RANGE_ERROR)));
+    tail_keep[lane] = 0;
+  endtask
+
   task automatic lane_settings(int lane, int ctx_pct, int smp_pct, int long_permille, int reply_extra);
     ctx_stall_pct[lane] = ctx_pct;
     smp_stall_pct[lane] = smp_pct;
@@ -974,11 +1010,13 @@ module mrt_tb;
   // cases back to back on each lane
   string plan_case [LANES][8];
   int    plan_rows [LANES][8];
+  int    plan_tail [LANES][8];
   int    plan_length [LANES] = '{default: 0};
 
-  task automatic plan_add(int lane, string name, int rows = 0);
+  task automatic plan_add(int lane, string name, int rows = 0, int tail = 0);
     plan_case[lane][plan_length[lane]] = name;
     plan_rows[lane][plan_length[lane]] = rows;
+    plan_tail[lane][plan_length[lane]] = tail;
     plan_length[lane]++;
   endtask
 
@@ -986,6 +1024,7 @@ module mrt_tb;
     case_load(lane, plan_case[lane][step]);
     if (plan_rows[lane][step] > 0)
       case_rows(lane, plan_rows[lane][step]);
+    tail_keep[lane] = plan_tail[lane][step];
     group_program(lane);
   endtask
 
@@ -1005,6 +1044,10 @@ module mrt_tb;
     while (active > 0) begin
       bit progress = 1'b0;
       for (int lane = 0; lane < LANES; lane++) begin
+        if (running[lane] && tail_keep[lane] > 0 && smp_count[lane] >= lane_samples[lane] - tail_keep[lane]) begin
+          group_tail(lane);
+          progress = 1'b1;
+        end
         if (running[lane] && smp_count[lane] >= lane_samples[lane]) begin
           group_finish(lane);
           step[lane]++;
@@ -1184,6 +1227,18 @@ module mrt_tb;
         plan_add(lane, names[(lane + step) % 3]);
       if (lane % 2 == 1)
         lane_settings(lane, 25, 25, 10, 2);
+    end
+    plan_run(1'b1);
+  endtask
+
+  // random trees and content on every lane, the last samples of each group held back
+  task automatic test_random();
+    for (int lane = 0; lane < LANES; lane++) begin
+      plan_add(lane, $sformatf("random_%0d", lane), 0, 1 + lane % 4);
+      plan_add(lane, $sformatf("multiply_%0d", lane % 2), 0, 1 + (lane + 1) % 4);
+      plan_add(lane, $sformatf("random_%0d", (lane + 3) % LANES), 0, 1 + (lane + 2) % 4);
+      if (lane % 2 == 1)
+        lane_settings(lane, 20, 20, 4, 2);
     end
     plan_run(1'b1);
   endtask
@@ -1667,6 +1722,7 @@ module mrt_tb;
       "fab_reset": test_fab_reset();
       "range": test_range();
       "soak": test_soak();
+      "random": test_random();
       default: fatal({"unknown test ", test_name});
     endcase
 

@@ -5,7 +5,7 @@ FLOW_HOME ?= /opt/orfs/flow
 
 SIM_DIR := build/sim
 SIM_TB_FILES := tb/mrt_tb.sv
-SIM_RUNS := workload deep narrow narrow_rows backpressure ahb core_reset fab_reset range soak
+SIM_RUNS := workload deep narrow narrow_rows backpressure ahb core_reset fab_reset range soak random
 SIM_PERIOD_NS := 1.111
 SIM_THREADS := 4
 SIM_TIMEOUT := 120

@@ -66,5 +66,7 @@ export MAX_ROUTING_LAYER = M5
 export PLACE_DENSITY     = 0.66
 export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 0
+export MRT_SLVT_MAX_PCT   = 24
+export MRT_SLVT_MARGIN_PS = 60
 
 export NUM_CORES = 8

@@ -48,9 +48,13 @@ export MRT_PIN_LAYER_V   = M7
 export MIN_ROUTING_LAYER = M1
 export MAX_ROUTING_LAYER = M7
 
-# Placement
+# Placement. The scan outputs stay unjudged by the constraint check until
+# the chains are stitched.
+export MRT_UNSTITCHED     = scan_out*
 export PLACE_DENSITY      = 0.50
 export HOLD_SLACK_MARGIN  = 10
 export SETUP_SLACK_MARGIN = 0
+export MRT_SLVT_MAX_PCT   = 24
+export MRT_SLVT_MARGIN_PS = 60
 
 export NUM_CORES = 8

@@ -12,6 +12,36 @@ estimate_parasitics -placement
 
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100
 
+# SLVT recovery. Synthesis and repair take SLVT wherever it is faster, which
+# overshoots the share allowed. SLVT cells whose worst slack exceeds the
+# margin go back to LVT, largest slack first, until the share is met.
+set slvt_cells {}
+set cell_total 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [string match TAPCELL* [$master getName]]} continue
+  incr cell_total
+  if {![string match *_ASAP7_75t_SL [$master getName]]} continue
+  set worst 1e9
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set pin [sta::find_pin [$inst getName]/[[$iterm getMTerm] getName]]
+      set worst [expr {min($worst, [get_property $pin slack_max])}]
+    }
+  }
+  lappend slvt_cells [list $worst $inst]
+}
+set excess [expr {[llength $slvt_cells] - int($::env(MRT_SLVT_MAX_PCT) / 100.0 * $cell_total)}]
+set recovered 0
+foreach entry [lsort -real -decreasing -index 0 $slvt_cells] {
+  lassign $entry slack inst
+  if {$recovered >= $excess || $slack < $::env(MRT_SLVT_MARGIN_PS)} break
+  set lvt [string range [[$inst getMaster] getName] 0 end-1]
+  replace_cell [$inst getName] $lvt
+  incr recovered
+}
+puts "SLVT recovery: $recovered of [llength $slvt_cells] SLVT cells to LVT, $excess needed"
+
 detailed_placement
 optimize_mirroring
 sta::redirect_string_begin

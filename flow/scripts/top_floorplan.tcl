@@ -16,7 +16,7 @@ proc size_um {master_name} {
 set lanes {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
-  if {![regexp {g_lane\[(\d+)\]} [$inst getName] -> lane]} continue
+  if {![regexp {g_lane\\?\[(\d+)\\?\]} [$inst getName] -> lane]} continue
   switch $master {
     mrt_tile { dict set lanes $lane tile [$inst getName] }
     fakeram_256x128 { dict set lanes $lane row [$inst getName] }
@@ -59,7 +59,7 @@ source $::env(MAKE_TRACKS)
 
 # Macro placement on the site and row grid
 proc snap {value origin step} {
-  expr {$origin + round(($value - $origin) / $step) * $step}
+  format %.3f [expr {$origin + round(($value - $origin) / $step) * $step}]
 }
 proc put_macro {name x y orientation} {
   global margin_x margin_y site_width row_height_site

@@ -421,10 +421,15 @@ module tile_tb;
       @(negedge core_clk);
     end
 
-    // stall both lanes so that their valids are high when reset asserts
+    // Stall the sink until a sample waits, then the decoder until a context
+    // waits, so that both valids are high when reset asserts. In this order
+    // the queue still has room for the context.
     hold_lanes = 1'b1;
+    while (!smp_valid) begin
+      @(negedge core_clk);
+    end
     ctx_ready = 1'b0;
-    while (!(ctx_valid && smp_valid)) begin
+    while (!ctx_valid) begin
       @(negedge core_clk);
     end
     core_rst_n = 1'b0;
