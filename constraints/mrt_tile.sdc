@@ -87,4 +87,9 @@ if {$flow || $mode eq "shift"} {
 if {$flow} {
   set_input_delay {*}$core_arrival -max 200 [get_ports scan_en]
   set_input_delay {*}$core_arrival -min 0 [get_ports scan_en]
+
+  # Flow only: the test controls are constants in every sign-off mode, so
+  # their own setup at the functional clock is not closed. Their hold
+  # checks stay, together with every path through SI.
+  set_false_path -setup -from [get_ports scan_en]
 }

@@ -92,13 +92,20 @@ if {$flow || $mode eq "shift"} {
 if {$flow} {
   set_input_delay {*}$core_arrival -max 200 [get_ports {scan_en scan_mode}]
   set_input_delay {*}$core_arrival -min 0 [get_ports {scan_en scan_mode}]
+
+  # Flow only: the test controls are constants in every sign-off mode, so
+  # their own setup at the functional clock is not closed. Their hold
+  # checks stay, together with every path through SI.
+  set_false_path -setup -from [get_ports {scan_en scan_mode}]
 }
 
 # Core reset. core_rst_n asserts asynchronously at the synchronizer and is
 # released through it, so it has no clock of its own. Its paths are bounded
 # to one core period and carry no hold check. With scan_mode high it also
-# reaches the lane outputs through the bypass, which the bound covers.
-set_max_delay $core_period -ignore_clock_latency -from [get_ports core_rst_n]
+# reaches the lane outputs through the bypass, a test path that is timed at
+# the shift period, so the flow, where scan_mode is free, bounds it there too.
+set reset_bound [expr {$flow ? 10000 : $core_period}]
+set_max_delay $reset_bound -ignore_clock_latency -from [get_ports core_rst_n]
 set_false_path -hold -from [get_ports core_rst_n]
 
 # Clock crossings. The AHB request and acknowledge cross through two-flop

@@ -61,7 +61,8 @@
       "+test=core_reset",
       "+test=fab_reset",
       "+test=range",
-      "+test=soak"
+      "+test=soak",
+      "+test=random"
     ]
   },
   "spec": "doc/specification.rst",

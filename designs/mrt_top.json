@@ -72,14 +72,16 @@
       "+test=core_reset",
       "+test=fab_reset",
       "+test=range",
-      "+test=soak"
+      "+test=soak",
+      "+test=random"
     ]
   },
   "spec": "doc/specification.rst",
   "model": "model/mrt_model.py",
   "macros": [
     "fakeram_256x128",
-    "fakeram_256x64"
+    "fakeram_256x64",
+    "mrt_tile"
   ],
   "platform": "asap7",
   "flow": {

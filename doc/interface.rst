@@ -297,7 +297,8 @@ Each tile's ports use the top's names for one lane and add ``node_``,
      - 1
      - west
      - High from the edge after ``cfg_start`` until the group's last sample
-       has been accepted.
+       has been accepted, every prefetched word delivered and every
+       written-back word drained.
    * - ``cfg_done``, ``cfg_range_error``, ``cfg_protocol_error``
      - out
      - 1 each

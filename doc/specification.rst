@@ -292,8 +292,8 @@ Weights. With ``L(n)`` the 24-bit table ``L(n) = 2^24 / (n + 1)`` for
    weight_i = 4 + ((w_i * L(sum_i >> s)) >> s)
 
 True errors of the neighbours, in eighths: ``tW`` (0 at ``x = 0``), ``tN``,
-``tNW`` (``tN`` at ``x = 0``) and ``tNE`` (``tN`` at ``x = w-1``), all zero
-in row 0.
+``tNW`` (``tN`` at ``x = 0``) and ``tNE`` (``tN`` at ``x = w-1``). In row 0
+``tN``, ``tNW`` and ``tNE`` are zero, and ``tW`` is not.
 
 Sub-predictions:
 
@@ -477,12 +477,58 @@ Narrow groups
 ~~~~~~~~~~~~~
 
 At the start of a row, an upper neighbour may be a sample that has only
-just been finished. For group widths of 3 or less, N, NE or NEE then come
-from the reconstruct unit's W and WW registers, with their errors, through
-a bypass in front of the window's output registers. The row feeder never
-reads column ``c`` for row ``y+1`` before the word of column ``c`` from row
-``y`` has been written back, so a narrow group waits for its words instead
-of reading stale ones.
+just been finished. Any upper neighbour that is the previous sample or the
+one before it in raster order comes from the reconstruct unit's history
+registers, with its errors, through a bypass in front of the window's
+output registers: N at widths 1 and 2, NE at widths 2 and 3, NEE at widths
+3 and 4, and NN at width 1 (WW) and width 2 (the sample four back, for which
+the unit keeps two more history registers). The row feeder never reads
+column ``c`` for row ``y+1`` before the word of column ``c`` from row ``y``
+has been written back, so a narrow group waits for its words instead of
+reading stale ones. With the feeder's three-edge read latency a group one
+column wide runs at 17 cycles per sample, and with a 30-cycle feeder at 38.
+
+Tile schedule in detail
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The residual is unpacked by a conditional inversion, since for odd ``v``
+``~(v >> 1) = -((v + 1) >> 1)``, and multiplied by the multiplier in radix-4
+Booth rows whose digits were recoded when the leaf arrived. Nine Booth
+rows, a correction row and the precomputed sum of offset and prediction
+are reduced to two rows in the cycle after edge 0. At edge 2 a 50-bit add
+gives the exact value, whose bits 49 to 15 must be all equal for the sample
+to fit. At edge 3 the errors from ``mrt_wp_error`` are registered and the
+sample enters the four-entry output queue.
+
+In the cycle after edge 3 the four window ports, the bypass and the edge
+rules feed the neighbour registers, and the weighted predictor starts on
+the same values, so its result is ready at edge 12 (``WP_LATENCY`` is 8).
+At edge 5 the properties are registered, the new word of column ``x-1`` is
+written back, and the predictor bank begins Select, the clamped gradient
+and predictor 13, which take two cycles. The root compare gives
+``node_addr`` at edge 6, and each level then takes four cycles. A root that
+is a leaf is read again as node 0, so it takes exactly as long as a depth-1
+tree. The leaf's margin cycle registers ``ctx_valid``, the predictor bank's
+result and the Booth digits at edge ``4d + 6``, and ``ctx_valid`` rises only
+if the output queue has room. Offset and prediction are added as soon as
+both the bank and the weighted predictor have their results.
+
+Window management
+~~~~~~~~~~~~~~~~~
+
+Column words are numbered as slots in raster order, and slot ``s`` lives in
+entry ``s mod WINDOW_DEPTH``. Row 0 slots hold only write-backs; the slots of
+rows 1 to ``h-1`` are prefetched. Slots are allocated in order while fewer
+than ``WINDOW_DEPTH`` are live, and each allocated slot beyond row 0 grants
+the feeder one credit. A sample is read when every slot that it needs is
+usable. Port 0 drains written-back words in slot order in every cycle
+without a read, and each drain frees its entry. The feeder's words are
+registered once inside the tile.
+
+The group ends when the last sample has been accepted, the feeder has
+delivered every word and every write-back has drained. At widths 1 and 2
+the bypass can cover the last prefetched word, which may then arrive after
+the last sample, so ``cfg_busy`` can fall a few cycles after it.
 
 Reset
 -----
@@ -512,8 +558,10 @@ Three rules hold for every reset:
 - The reset is ORed into every clock-gate enable, so that a synchronous
   reset reaches the flops behind a gate.
 - Only the core reset synchronizer has asynchronous resets. Every other
-  flop resets synchronously, since no ASAP7 scan flop has an asynchronous
-  reset.
+  flop that needs a reset resets synchronously, since no ASAP7 scan flop has
+  an asynchronous reset. Wide datapath flops that are always loaded before
+  use (the weighted predictor's stages, the held AHB address and data)
+  have no reset.
 
 AHB crossing
 ------------

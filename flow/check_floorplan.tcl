@@ -283,7 +283,8 @@ if {$level eq "tile"} {
     if {!$node_side_ok} {
       lappend wrong "lane $lane: node SRAM on the wrong side of the middle"
     }
-    if {$lane > 0 && [$tile_box xMin] <= [[dict get $lanes [expr {$lane - 1}] tile] getBBox] xMax]} {
+    set previous [[dict get $lanes [expr {$lane - 1 + ($lane == 0)}] tile] getBBox]
+    if {$lane > 0 && [$tile_box xMin] <= [$previous xMax]} {
       lappend wrong "lane $lane: out of order"
     }
   }

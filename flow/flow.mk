@@ -190,3 +190,29 @@ $(TOP_DIR)/3_place.hash: $(TOP_DIR)/3_1_global_place.odb FORCE
 
 $(TOP_DIR)/3_place.odb: $(TOP_DIR)/3_place.hash
 	$(TOP_ENV) MRT_INPUT=$(TOP_DIR)/3_1_global_place.odb $(call mrt_run,$(TOP_DIR),3_place,place.tcl)
+
+# ---------------------------------------------------------------- checks
+MRT_CHECK = timeout 600 openroad -exit -no_init -no_splash -threads 2 $(MRT_FLOW_DIR)/check_floorplan.tcl
+
+.PHONY: tile-ci tile-check-floorplan top-check-floorplan check-floorplan-test
+
+# CI: the tile through global placement, whose stages stop on an
+# unconstrained endpoint, a constraint that matches nothing, an illegal
+# macro or an open supply pin, then the floorplan and scan targets.
+tile-ci: tile-global-place tile-check-floorplan
+
+tile-check-floorplan: $(TILE_DIR)/3_1_global_place.odb
+	MRT_CHECK_LEVEL=tile MRT_CHECK_DB=$< MRT_CHECK_CONFIG=$(TILE_CONFIG) $(MRT_CHECK)
+
+top-check-floorplan: $(TOP_DIR)/3_1_global_place.odb
+	MRT_CHECK_LEVEL=top MRT_CHECK_DB=$< MRT_CHECK_CONFIG=$(TOP_CONFIG) $(MRT_CHECK)
+
+# The check must fail on settings that put the sample lane on the north edge.
+check-floorplan-test: $(TILE_DIR)/3_1_global_place.odb
+	@mkdir -p $(MRT_BUILD)/flow
+	sed 's/^\(  \)S\(:[0-9.]*:[0-9.]*:smp_valid\)/\1N\2/' $(TILE_CONFIG) > $(MRT_BUILD)/flow/bad_pin_side.mk
+	@! cmp -s $(TILE_CONFIG) $(MRT_BUILD)/flow/bad_pin_side.mk
+	MRT_CHECK_LEVEL=tile MRT_CHECK_DB=$< MRT_CHECK_CONFIG=$(MRT_BUILD)/flow/bad_pin_side.mk $(MRT_CHECK) \
+	  > $(MRT_BUILD)/flow/bad_pin_side.log 2>&1; test $$? -eq 1
+	grep -q '^FAIL pin_settings' $(MRT_BUILD)/flow/bad_pin_side.log
+	@echo "check_floorplan rejects a pin group on the wrong side"

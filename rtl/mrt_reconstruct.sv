@@ -368,7 +368,7 @@ module mrt_reconstruct
       check_stage <= 1'b0;
       range_error <= 1'b0;
     end else begin
-      overflow_seen <= sample_stage && error_overflow;
+      overflow_seen <= error_overflow;
       check_stage <= sample_stage;
       range_error <= check_stage && (out_of_range || overflow_seen);
     end

@@ -2,8 +2,8 @@
 // the window file supplies the upper neighbours, the property unit and the
 // tree walker pick a leaf, the weighted predictor runs beside the walk, and
 // the reconstruct unit turns the decoder's residual into the next sample.
-// Every port output comes from a flop, and every valid, ready and status
-// output is ANDed with the reset that is registered at the pin.
+// Every port output comes from a flop, and the valid, ready and status
+// outputs are also ANDed with the reset registered at the pin.
 module mrt_tile
   import mrt_pkg::*;
 #(

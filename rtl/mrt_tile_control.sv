@@ -264,6 +264,14 @@ module mrt_tile_control
     end
   end
 
+  // sample in flight, registered at its read
+
+  logic               sample_first_row;
+  logic               sample_last_col;
+  logic               sample_writeback_row;
+  logic [ENTRY_W-1:0] sample_nw_entry;
+  logic [ENTRY_W-1:0] sample_n_entry;
+
   // last column write-back
 
   logic               last_pending;
@@ -309,14 +317,6 @@ module mrt_tile_control
   always_ff @(posedge clk) begin
     read <= (state_next == READ) && words_ready_next && (!last_pending_next || ahead_next[0]);
   end
-
-  // sample in flight
-
-  logic               sample_first_row;
-  logic               sample_last_col;
-  logic               sample_writeback_row;
-  logic [ENTRY_W-1:0] sample_nw_entry;
-  logic [ENTRY_W-1:0] sample_n_entry;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

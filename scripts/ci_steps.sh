@@ -20,4 +20,5 @@ step tile-global-place make tile-global-place
 step tile-early signoff run signoff/mrt_tile.toml --early build/mrt_tile/3_1_global_place.odb --out build/signoff/ci_tile_early
 step top-synth make top-synth
 step top-early signoff run signoff/mrt_top.toml --early build/mrt_top/1_synth.v --out build/signoff/ci_top_early
-step floorplan-targets make check-floorplan
+step floorplan-targets make tile-check-floorplan
+step floorplan-check-fails make check-floorplan-test

@@ -6,6 +6,59 @@ synth = "build/mrt_tile/1_synth.v"
 odb = "build/mrt_tile/6_final.odb"
 gds = "build/mrt_tile/6_final.gds"
 
+# Port budgets of the tile: each lane budget less the top's 60 ps, and the
+# node, row and configuration links split with the slice
+[[timing.port]]
+name = "ctx_*"
+modes = ["func"]
+input_ns = [0.0, 0.615]
+output_ns = [0.0, 0.615]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "res_*"
+modes = ["func"]
+input_ns = [0.0, 0.615]
+output_ns = [0.0, 0.615]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "smp_*"
+modes = ["func"]
+input_ns = [0.0, 0.505]
+output_ns = [0.0, 0.505]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "node_*"
+input_ns = [0.0, 0.45]
+output_ns = [0.0, 0.40]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "row_*"
+input_ns = [0.0, 0.45]
+output_ns = [0.0, 0.40]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "cfg_*"
+input_ns = [0.0, 0.45]
+output_ns = [0.0, 0.40]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "core_rst_n"
+input_ns = [0.0, 0.45]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
 [[mode]]
 name = "func"
 sdc = ["constraints/mrt_tile.sdc"]

@@ -25,3 +25,9 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and their chains stitched after placement"
+
+[[macro]]
+name = "mrt_tile"
+lef = "build/mrt_tile/mrt_tile.lef"
+lib = { slow = "build/mrt_tile/mrt_tile_slow.lib", fast = "build/mrt_tile/mrt_tile_fast.lib" }
+gds = "build/mrt_tile/6_final.gds"

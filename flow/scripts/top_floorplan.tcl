@@ -80,8 +80,8 @@ for {set pair 0} {$pair < 4} {incr pair} {
   put_macro [dict get $even tile] $x $tile_y R0
   lappend tile_x $x
   set x [expr {$x + $tile_width + $channel}]
-  put_macro [dict get $even node] $x $middle R0
-  put_macro [dict get $odd node] $x [expr {$middle - $node_height}] R180
+  put_macro [dict get $even node] $x [expr {$middle + 0.5}] R0
+  put_macro [dict get $odd node] $x [expr {$middle - 0.5 - $node_height}] R180
   set x [expr {$x + $node_width + $channel}]
   put_macro [dict get $odd tile] $x $tile_y MY
   lappend tile_x $x

@@ -405,6 +405,7 @@ module tile_tb;
   // right after runs clean.
   task automatic run_reset(string directory, output bit pass);
     bit group_pass;
+    int sink_setting;
     errors = 0;
     pass = 1'b0;
     if (!load_case({directory, "/workload_0.hex"})) begin
@@ -424,6 +425,9 @@ module tile_tb;
     // Stall the sink until a sample waits, then the decoder until a context
     // waits, so that both valids are high when reset asserts. In this order
     // the queue still has room for the context.
+    sink_setting = sink_ready_one_in;
+    sink_ready_one_in = 1;
+    repeat (8) @(negedge core_clk);
     hold_lanes = 1'b1;
     while (!smp_valid) begin
       @(negedge core_clk);
@@ -436,6 +440,7 @@ module tile_tb;
     @(negedge core_clk);
     hold_lanes = 1'b0;
     ctx_ready = 1'b1;
+    sink_ready_one_in = sink_setting;
     for (int i = 0; i < 6; i++) begin
       if (ctx_valid || res_ready || smp_valid || row_credit || row_out_valid || node_read ||
           cfg_busy || cfg_done || cfg_range_error || cfg_protocol_error) begin
