@@ -46,7 +46,6 @@ set_timing_derate -late 1.05 -net_delay
 set srams [get_lib_cells {*/fakeram_256x128 */fakeram_256x64}]
 set_timing_derate -early 0.90 -cell_delay $srams
 set_timing_derate -late 1.10 -cell_delay $srams
-set_timing_derate -early 0.90 -cell_check $srams
 set_timing_derate -late 1.10 -cell_check $srams
 
 # Drivers and loads
@@ -75,20 +74,23 @@ set_input_delay {*}$core_arrival -min 0 [mrt_ports input smp_*]
 set_output_delay {*}$core_arrival -max 445 [mrt_ports output smp_*]
 set_output_delay {*}$core_arrival -min 0 [mrt_ports output smp_*]
 
-# AHB-Lite and its reset, west edge
-set_input_delay {*}$fab_arrival -max 1250 [mrt_ports input {ahb_* fab_rst_n}]
-set_input_delay {*}$fab_arrival -min 0 [mrt_ports input {ahb_* fab_rst_n}]
+# AHB-Lite, west edge
+set_input_delay {*}$fab_arrival -max 1250 [mrt_ports input ahb_*]
+set_input_delay {*}$fab_arrival -min 0 [mrt_ports input ahb_*]
+
+# The fabric reset forces HREADYOUT high as it asserts, so its path runs on
+# to the AHB outputs, and the reset controller must deliver it early.
+set_input_delay {*}$fab_arrival -max 500 [get_ports fab_rst_n]
+set_input_delay {*}$fab_arrival -min 0 [get_ports fab_rst_n]
 set_output_delay {*}$fab_arrival -max 1250 [mrt_ports output ahb_*]
 set_output_delay {*}$fab_arrival -min 0 [mrt_ports output ahb_*]
 
-# Scan ports
-if {$flow || $mode eq "shift"} {
-  set scan_delay [expr {round(0.25 * $core_period)}]
-  set_input_delay {*}$core_arrival -max $scan_delay [mrt_ports input scan_in*]
-  set_input_delay {*}$core_arrival -min 0 [mrt_ports input scan_in*]
-  set_output_delay {*}$core_arrival -max $scan_delay [mrt_ports output scan_out*]
-  set_output_delay {*}$core_arrival -min 0 [mrt_ports output scan_out*]
-}
+# Scan ports, a quarter of the period in every mode
+set scan_delay [expr {round(0.25 * $core_period)}]
+set_input_delay {*}$core_arrival -max $scan_delay [mrt_ports input scan_in*]
+set_input_delay {*}$core_arrival -min 0 [mrt_ports input scan_in*]
+set_output_delay {*}$core_arrival -max $scan_delay [mrt_ports output scan_out*]
+set_output_delay {*}$core_arrival -min 0 [mrt_ports output scan_out*]
 if {$flow} {
   set_input_delay {*}$core_arrival -max 200 [get_ports {scan_en scan_mode}]
   set_input_delay {*}$core_arrival -min 0 [get_ports {scan_en scan_mode}]

@@ -166,7 +166,9 @@ release, and an orphan residual from before the reset is dropped with
 after ``core_rst_n`` rises (two synchronizer stages and two plain
 register stages), and a tile one edge later.
 
-``fab_rst_n`` resets the AHB slave. During reset ``ahb_hreadyout`` is high
+``fab_rst_n`` resets the AHB slave. It must arrive within 500 ps after the
+rising edge of ``fab_clk``, because it also forces ``ahb_hreadyout`` high
+through logic that ends at that port. During reset ``ahb_hreadyout`` is high
 and ``ahb_hresp`` is OKAY, as AMBA requires, so other slaves on the bus are
 not stalled. ``fab_rst_n`` also resets the bus masters, so ``ahb_htrans`` is
 IDLE until release. A transfer whose address phase is sampled on the first

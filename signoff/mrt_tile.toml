@@ -9,8 +9,11 @@ gds = "build/mrt_tile/6_final.gds"
 # Port budgets of the tile: each lane budget less the top's 60 ps, and the
 # node, row and configuration links split with the slice
 [[timing.port]]
+name = "core_clk"
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
 name = "ctx_*"
-modes = ["func"]
 input_ns = [0.0, 0.615]
 output_ns = [0.0, 0.615]
 driver = "BUFx2_ASAP7_75t_R"
@@ -18,7 +21,6 @@ load_ff = 4.0
 
 [[timing.port]]
 name = "res_*"
-modes = ["func"]
 input_ns = [0.0, 0.615]
 output_ns = [0.0, 0.615]
 driver = "BUFx2_ASAP7_75t_R"
@@ -26,7 +28,6 @@ load_ff = 4.0
 
 [[timing.port]]
 name = "smp_*"
-modes = ["func"]
 input_ns = [0.0, 0.505]
 output_ns = [0.0, 0.505]
 driver = "BUFx2_ASAP7_75t_R"

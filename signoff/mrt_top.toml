@@ -1,10 +1,70 @@
 include = "signoff/mrt_top.limits.toml"
 design = "designs/mrt_top.json"
 
+# where the tile's abstract and timing views are read from
+[vars]
+tile_views = "build/mrt_tile"
+
 [files]
 synth = "build/mrt_top/1_synth.v"
 odb = "build/mrt_top/6_final.odb"
 gds = "build/mrt_top/6_final.gds"
+
+# The project's port entries: the locked budgets hold in mode func, and the
+# same figures stand in mode shift, where every clock runs at 10 ns
+[[timing.port]]
+name = "ctx_*"
+modes = ["shift"]
+input_ns = [0.0, 0.555]
+output_ns = [0.0, 0.555]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "res_*"
+modes = ["shift"]
+input_ns = [0.0, 0.555]
+output_ns = [0.0, 0.555]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "smp_*"
+modes = ["shift"]
+input_ns = [0.0, 0.445]
+output_ns = [0.0, 0.445]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "ahb_*"
+modes = ["shift"]
+input_ns = [0.0, 1.25]
+output_ns = [0.0, 1.25]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10.0
+
+# scan chains, a quarter of the core period
+[[timing.port]]
+name = "scan_*"
+input_pct = [0.0, 25.0]
+output_pct = [0.0, 25.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+# fabric reset, from the SoC's reset controller within 500 ps of fab_clk
+[[timing.port]]
+name = "fab_rst_n"
+input_ns = [0.0, 0.5]
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = "core_*"
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = "fab_clk"
+driver = "BUFx2_ASAP7_75t_R"
 
 [[mode]]
 name = "func"
@@ -28,6 +88,6 @@ reason = "scan flops are swapped in and their chains stitched after placement"
 
 [[macro]]
 name = "mrt_tile"
-lef = "build/mrt_tile/mrt_tile.lef"
-lib = { slow = "build/mrt_tile/mrt_tile_slow.lib", fast = "build/mrt_tile/mrt_tile_fast.lib" }
+lef = "$tile_views/mrt_tile.lef"
+lib = { slow = "$tile_views/mrt_tile_slow.lib", typical = "$tile_views/mrt_tile_typical.lib", fast = "$tile_views/mrt_tile_fast.lib" }
 gds = "build/mrt_tile/6_final.gds"

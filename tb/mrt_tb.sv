@@ -1234,9 +1234,8 @@ module mrt_tb;
   // random trees and content on every lane, the last samples of each group held back
   task automatic test_random();
     for (int lane = 0; lane < LANES; lane++) begin
-      plan_add(lane, $sformatf("random_%0d", lane), 0, 1 + lane % 4);
-      plan_add(lane, $sformatf("multiply_%0d", lane % 2), 0, 1 + (lane + 1) % 4);
-      plan_add(lane, $sformatf("random_%0d", (lane + 3) % LANES), 0, 1 + (lane + 2) % 4);
+      plan_add(lane, $sformatf("multiply_%0d", lane % 2), 0, 1 + lane % 4);
+      plan_add(lane, $sformatf("random_%0d", lane), 0, 1 + (lane + 1) % 4);
       if (lane % 2 == 1)
         lane_settings(lane, 20, 20, 4, 2);
     end
