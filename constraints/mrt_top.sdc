@@ -77,13 +77,13 @@ set_output_delay {*}$core_arrival -min 0 [mrt_ports output smp_*]
 # AHB-Lite, west edge
 set_input_delay {*}$fab_arrival -max 1250 [mrt_ports input ahb_*]
 set_input_delay {*}$fab_arrival -min 0 [mrt_ports input ahb_*]
+set_output_delay {*}$fab_arrival -max 1250 [mrt_ports output ahb_*]
+set_output_delay {*}$fab_arrival -min 0 [mrt_ports output ahb_*]
 
-# The fabric reset forces HREADYOUT high as it asserts, so its path runs on
+# Fabric reset. It forces HREADYOUT high as it asserts, so its path runs on
 # to the AHB outputs, and the reset controller must deliver it early.
 set_input_delay {*}$fab_arrival -max 500 [get_ports fab_rst_n]
 set_input_delay {*}$fab_arrival -min 0 [get_ports fab_rst_n]
-set_output_delay {*}$fab_arrival -max 1250 [mrt_ports output ahb_*]
-set_output_delay {*}$fab_arrival -min 0 [mrt_ports output ahb_*]
 
 # Scan ports, a quarter of the period in every mode
 set scan_delay [expr {round(0.25 * $core_period)}]

@@ -109,7 +109,8 @@ $(TILE_DIR)/3_place.odb: $(TILE_DIR)/3_place.hash
 # both corners loaded the fast view takes the slow clock-to-output. The SDC
 # is read without a driving cell, which would otherwise be counted into
 # every arc of the view.
-TILE_VIEWS = $(TILE_DIR)/mrt_tile.lef $(TILE_DIR)/mrt_tile_slow.lib $(TILE_DIR)/mrt_tile_fast.lib
+TILE_VIEWS = $(TILE_DIR)/mrt_tile.lef $(TILE_DIR)/mrt_tile_slow.lib $(TILE_DIR)/mrt_tile_fast.lib \
+             $(TILE_DIR)/mrt_tile_typical.lib
 
 tile-abstract: $(TILE_VIEWS)
 
@@ -119,6 +120,7 @@ $(TILE_DIR)/4_abstract.hash: $(TILE_DIR)/3_place.odb FORCE
 $(TILE_VIEWS) &: $(TILE_DIR)/4_abstract.hash
 	$(TILE_ENV) MRT_ABSTRACT=1 MRT_CORNER=slow MRT_INPUT=$(TILE_DIR)/3_place.odb $(call mrt_run,$(TILE_DIR),4_abstract_slow,abstract.tcl)
 	$(TILE_ENV) MRT_ABSTRACT=1 MRT_CORNER=fast MRT_INPUT=$(TILE_DIR)/3_place.odb $(call mrt_run,$(TILE_DIR),4_abstract_fast,abstract.tcl)
+	$(TILE_ENV) MRT_ABSTRACT=1 MRT_CORNER=typical MRT_INPUT=$(TILE_DIR)/3_place.odb $(call mrt_run,$(TILE_DIR),4_abstract_typical,abstract.tcl)
 
 # ---------------------------------------------------------------- top
 TOP_DIR    = $(MRT_BUILD)/mrt_top

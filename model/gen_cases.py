@@ -758,7 +758,6 @@ def multiply_case(index):
     rng = random.Random(0x4D554C00 + index)
     width, height = ((256, 2), (48, 6))[index]
     header = GroupHeader(width, height, channel=index, stream=7 * index, weighted=random_weighted(rng))
-    image = picture(rng, width, height, rng.randrange(-8000, 8000), 800, 10)
     nodes = column_tree(rng, width, 4)
 
     def choose(state):

@@ -68,6 +68,13 @@ sdc = ["constraints/mrt_tile.sdc"]
 name = "shift"
 sdc = ["constraints/mrt_tile.sdc"]
 
+# the SRAMs of the slice, which the tile's bench simulates around it
+[[macro]]
+name = "fakeram_256x128"
+
+[[macro]]
+name = "fakeram_256x64"
+
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
