@@ -71,8 +71,8 @@ module mrt_top
   logic [31:0]      slice_rsp_rdata [LANES];
 
   // core reset
-  // The synchronizer output only closes the lane ports. Everything that is
-  // clocked takes its reset from the plain flops behind it.
+  // Everything that is clocked takes its reset from the plain flops behind
+  // this synchronizer; the lanes close their ports through their own.
   mrt_reset_sync u_core_reset_sync (
     .clk(core_clk),
     .rst_n(core_rst_n),
@@ -262,10 +262,21 @@ module mrt_top
       .cfg_protocol_error(cfg_protocol_error)
     );
 
-    // lane ports close as soon as core reset asserts
-    assign ctx_valid[lane] = tile_ctx_valid & core_rst_n_sync;
-    assign res_ready[lane] = tile_res_ready & core_rst_n_sync;
-    assign smp_valid[lane] = tile_smp_valid & core_rst_n_sync;
+    // Lane ports close as soon as core reset asserts. Each lane has its own
+    // synchronizer beside its ports, because one at the west end is too far
+    // from the east lanes to meet their output budget.
+    logic port_open;
+
+    mrt_reset_sync u_port_reset_sync (
+      .clk(core_clk),
+      .rst_n(core_rst_n),
+      .scan_mode(scan_mode),
+      .rst_n_sync(port_open)
+    );
+
+    assign ctx_valid[lane] = tile_ctx_valid & port_open;
+    assign res_ready[lane] = tile_res_ready & port_open;
+    assign smp_valid[lane] = tile_smp_valid & port_open;
   end
 
   // interrupt, OR over the tiles
