@@ -63,7 +63,7 @@ proc pin_layer {bterm} {
   [[lindex [[lindex [$bterm getBPins] 0] getBoxes] 0] getTechLayer] getName
 }
 
-# Pin sides required by the floorplan, in order; the first match wins.
+# Pin sides required by the floorplan, in order. The first match wins.
 if {$level eq "tile"} {
   set required_sides {ctx_* N res_* N smp_* S core_clk S core_rst_n S scan_* S row_* W cfg_* W node_* E}
 } else {

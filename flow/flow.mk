@@ -1,6 +1,7 @@
 # Physical flow for mrt_tile and mrt_top
 
-MRT_ROOT  ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+MRT_FLOW_MK := $(lastword $(MAKEFILE_LIST))
+MRT_ROOT  ?= $(abspath $(dir $(MRT_FLOW_MK))..)
 MRT_BUILD ?= $(MRT_ROOT)/build
 FLOW_HOME ?= /opt/orfs/flow
 
@@ -49,7 +50,7 @@ TILE_VARS   = $(TILE_DIR)/orfs/objects/asap7/mrt_tile/base/vars.tcl
 TILE_STAGE_FILES = $(MRT_SCRIPTS)/load.tcl $(MRT_SCRIPTS)/checks.tcl $(TILE_SDC) $(TILE_CONFIG) $(TILE_VARS)
 TILE_ENV    = MRT_ROOT=$(MRT_ROOT) MRT_VARS=$(TILE_VARS) MRT_OUT=$(TILE_DIR) MRT_SDC=$(TILE_SDC) MRT_FLOW=1
 
-.PHONY: tile-synth tile-scan tile-floorplan tile-pdn tile-global-place tile-place tile-abstract tile-abstract tile-check
+.PHONY: tile-synth tile-scan tile-floorplan tile-pdn tile-global-place tile-place tile-abstract
 
 tile-synth: $(TILE_DIR)/1_synth.v
 tile-scan: $(TILE_DIR)/2_1_scan.odb
@@ -82,7 +83,7 @@ $(TILE_DIR)/2_1_scan.odb: $(TILE_DIR)/2_1_scan.hash
 	$(TILE_ENV) MRT_INPUT=$(TILE_DIR)/1_synth.v $(call mrt_run,$(TILE_DIR),2_1_scan,scan_swap.tcl)
 
 $(TILE_DIR)/2_2_floorplan.hash: $(TILE_DIR)/2_1_scan.odb FORCE
-	$(call mrt_hash,$@,$< $(TILE_STAGE_FILES) $(MRT_SCRIPTS)/floorplan.tcl,)
+	$(call mrt_hash,$@,$< $(TILE_STAGE_FILES) $(MRT_SCRIPTS)/floorplan.tcl $(MRT_SCRIPTS)/pins.tcl,)
 
 $(TILE_DIR)/2_2_floorplan.odb: $(TILE_DIR)/2_2_floorplan.hash
 	$(TILE_ENV) MRT_INPUT=$(TILE_DIR)/2_1_scan.odb $(call mrt_run,$(TILE_DIR),2_2_floorplan,floorplan.tcl)
@@ -170,7 +171,7 @@ $(TOP_DIR)/2_1_scan.odb: $(TOP_DIR)/2_1_scan.hash
 	$(TOP_ENV) MRT_INPUT=$(TOP_DIR)/1_synth.v $(call mrt_run,$(TOP_DIR),2_1_scan,scan_swap.tcl)
 
 $(TOP_DIR)/2_2_floorplan.hash: $(TOP_DIR)/2_1_scan.odb FORCE
-	$(call mrt_hash,$@,$< $(TOP_STAGE_FILES) $(MRT_SCRIPTS)/top_floorplan.tcl,)
+	$(call mrt_hash,$@,$< $(TOP_STAGE_FILES) $(MRT_SCRIPTS)/top_floorplan.tcl $(MRT_SCRIPTS)/pins.tcl,)
 
 $(TOP_DIR)/2_2_floorplan.odb: $(TOP_DIR)/2_2_floorplan.hash
 	$(TOP_ENV) MRT_INPUT=$(TOP_DIR)/2_1_scan.odb $(call mrt_run,$(TOP_DIR),2_2_floorplan,top_floorplan.tcl)
@@ -206,7 +207,9 @@ tile-ci: tile-global-place tile-check-floorplan
 tile-check-floorplan: $(TILE_DIR)/3_1_global_place.odb
 	MRT_CHECK_LEVEL=tile MRT_CHECK_DB=$< MRT_CHECK_CONFIG=$(TILE_CONFIG) $(MRT_CHECK)
 
-top-check-floorplan: $(TOP_DIR)/3_1_global_place.odb
+# The keep-outs are judged after legalization, since global placement
+# ignores them.
+top-check-floorplan: $(TOP_DIR)/3_place.odb
 	MRT_CHECK_LEVEL=top MRT_CHECK_DB=$< MRT_CHECK_CONFIG=$(TOP_CONFIG) $(MRT_CHECK)
 
 # The check must fail on settings that put the sample lane on the north edge.

@@ -18,13 +18,12 @@ export ABC_CLOCK_PERIOD_IN_PS  = 1111
 export CORNER                  = WC
 export ASAP7_USE_VT            = LVT SLVT
 
-# The stock full-adder map and ABC's own pre-mapping both gave slower
-# arithmetic at this clock, so adders go through ABC's speed script only.
+# Adders are left to ABC's speed script rather than the stock full-adder map.
 export ADDER_MAP_FILE =
 export SYNTH_ARGS     = -noabc
 
 # Corners for the own stages. The RVT buffer library is read only for the
-# ports' driving cell; every RVT cell is on the dont-use list.
+# ports' driving cell, and every RVT cell is on the dont-use list.
 export CORNERS        = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(LIB_DIR)/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(LIB_DIR)/asap7sc7p5t_INVBUF_RVT_FF_nldm_220122.lib.gz
@@ -67,7 +66,6 @@ export MAX_ROUTING_LAYER = M5
 
 # Placement
 export PLACE_DENSITY     = 0.66
-export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 0
 export MRT_SLVT_MAX_PCT   = 24
 export MRT_SLVT_MARGIN_PS = 60

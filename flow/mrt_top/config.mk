@@ -28,7 +28,7 @@ export ADDER_MAP_FILE =
 export SYNTH_ARGS     = -noabc
 
 # Corners for the own stages. The SRAMs have only a typical view, which
-# serves both corners; the tile brings its own view for each.
+# serves both corners, and the tile brings its own view for each.
 export CORNERS        = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(LIB_DIR)/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz \
                         $(ADDITIONAL_LIBS) $(MRT_TILE_DIR)/mrt_tile_slow.lib
@@ -52,7 +52,6 @@ export MAX_ROUTING_LAYER = M7
 # the chains are stitched.
 export MRT_UNSTITCHED     = scan_out*
 export PLACE_DENSITY      = 0.50
-export HOLD_SLACK_MARGIN  = 10
 export SETUP_SLACK_MARGIN = 0
 export MRT_SLVT_MAX_PCT   = 24
 export MRT_SLVT_MARGIN_PS = 60

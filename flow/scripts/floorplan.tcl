@@ -1,6 +1,7 @@
 # Tile floorplan: outline, pins, taps and unit regions
 
 source [file join [file dirname [info script]] load.tcl]
+source [file join [file dirname [info script]] pins.tcl]
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -33,43 +34,6 @@ source $::env(MAKE_TRACKS)
 set pin_h $::env(MRT_PIN_LAYER_H)
 set pin_v $::env(MRT_PIN_LAYER_V)
 
-# Bus bits in index order, scalars in the order given
-proc pin_list {patterns} {
-  set names {}
-  foreach pattern $patterns {
-    set group {}
-    foreach port [get_ports -quiet $pattern] {
-      set name [get_full_name $port]
-      set index [expr {[regexp {\[(\d+)\]$} $name -> bit] ? $bit : -1}]
-      lappend group [list $index $name]
-    }
-    foreach entry [lsort -integer -index 0 $group] {
-      lappend names [lindex $entry 1]
-    }
-  }
-  return $names
-}
-
-# Spread pins evenly over a span of one edge; side is N, S, E or W.
-proc spread_pins {names side from to} {
-  global die_width die_height pin_h pin_v
-  set count [llength $names]
-  if {!$count} {
-    return
-  }
-  set step [expr {($to - $from) / double($count)}]
-  set position [expr {$from + $step / 2}]
-  foreach name $names {
-    switch $side {
-      N { place_pin -pin_name $name -layer $pin_v -location [list $position $die_height] -pin_size {0.024 0.192} -force_to_die_boundary }
-      S { place_pin -pin_name $name -layer $pin_v -location [list $position 0] -pin_size {0.024 0.192} -force_to_die_boundary }
-      E { place_pin -pin_name $name -layer $pin_h -location [list $die_width $position] -pin_size {0.192 0.024} -force_to_die_boundary }
-      W { place_pin -pin_name $name -layer $pin_h -location [list 0 $position] -pin_size {0.192 0.024} -force_to_die_boundary }
-    }
-    set position [expr {$position + $step}]
-  }
-}
-
 # Each entry of MRT_PINS is side:from:to:patterns. The span runs along the
 # edge, west to east or south to north, in fractions of the edge, or in um
 # from the middle of the edge when it ends in "m".
@@ -90,16 +54,7 @@ foreach entry $::env(MRT_PINS) {
   spread_pins $names $side [edge_position $from $length] [edge_position $to $length]
 }
 
-set unplaced 0
-foreach bterm [$block getBTerms] {
-  if {[$bterm getFirstPinPlacementStatus] eq "NONE"} {
-    puts "pin [$bterm getName] has no place"
-    incr unplaced
-  }
-}
-if {$unplaced} {
-  mrt_fail "$unplaced pins without a place"
-}
+check_pins_placed
 
 # Taps
 tapcell -distance 25 -tapcell_master $::env(TAP_CELL_NAME) -endcap_master $::env(TAP_CELL_NAME)

@@ -1,6 +1,7 @@
 # Top floorplan: mirrored tile pairs with their SRAMs, the west strip and the pins
 
 source [file join [file dirname [info script]] load.tcl]
+source [file join [file dirname [info script]] pins.tcl]
 
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -80,6 +81,7 @@ for {set pair 0} {$pair < 4} {incr pair} {
   put_macro [dict get $even tile] $x $tile_y R0
   lappend tile_x $x
   set x [expr {$x + $tile_width + $channel}]
+  # The two node SRAMs stand 1 um apart about the middle line.
   put_macro [dict get $even node] $x [expr {$middle + 0.5}] R0
   put_macro [dict get $odd node] $x [expr {$middle - 0.5 - $node_height}] R180
   set x [expr {$x + $node_width + $channel}]
@@ -97,40 +99,6 @@ foreach inst [$block getInsts] {
 # Pins
 set pin_h $::env(MRT_PIN_LAYER_H)
 set pin_v $::env(MRT_PIN_LAYER_V)
-
-proc pin_list {patterns} {
-  set names {}
-  foreach pattern $patterns {
-    set group {}
-    foreach port [get_ports -quiet $pattern] {
-      set name [get_full_name $port]
-      set index [expr {[regexp {\[(\d+)\]$} $name -> bit] ? $bit : -1}]
-      lappend group [list $index $name]
-    }
-    foreach entry [lsort -integer -index 0 $group] {
-      lappend names [lindex $entry 1]
-    }
-  }
-  return $names
-}
-
-proc spread_pins {names side from to} {
-  global die_width die_height pin_h pin_v
-  set count [llength $names]
-  if {!$count} {
-    return
-  }
-  set step [expr {($to - $from) / double($count)}]
-  set position [expr {$from + $step / 2}]
-  foreach name $names {
-    switch $side {
-      N { place_pin -pin_name $name -layer $pin_v -location [list $position $die_height] -pin_size {0.032 0.256} -force_to_die_boundary }
-      S { place_pin -pin_name $name -layer $pin_v -location [list $position 0] -pin_size {0.032 0.256} -force_to_die_boundary }
-      W { place_pin -pin_name $name -layer $pin_h -location [list 0 $position] -pin_size {0.256 0.032} -force_to_die_boundary }
-    }
-    set position [expr {$position + $step}]
-  }
-}
 
 # Each lane's pins lie over its own tile, bits rising west to east.
 for {set lane 0} {$lane < 8} {incr lane} {
@@ -164,16 +132,7 @@ spread_pins [pin_list {ahb_h* ahb_irq}] W [expr {0.60 * $height}] [expr {0.97 * 
 spread_pins [pin_list {fab_clk fab_rst_n core_clk core_rst_n}] W [expr {0.50 * $height}] [expr {0.58 * $height}]
 spread_pins [pin_list {scan_en scan_mode scan_in* scan_out*}] W [expr {0.03 * $height}] [expr {0.48 * $height}]
 
-set unplaced 0
-foreach bterm [$block getBTerms] {
-  if {[$bterm getFirstPinPlacementStatus] eq "NONE"} {
-    puts "pin [$bterm getName] has no place"
-    incr unplaced
-  }
-}
-if {$unplaced} {
-  mrt_fail "$unplaced pins without a place"
-}
+check_pins_placed
 
 # Taps, with the rows cut back around each macro
 set halo $::env(MRT_MACRO_HALO_UM)

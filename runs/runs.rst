@@ -1,0 +1,85 @@
+Runs
+====
+
+Each row is a run that decided something. Figures are at SS (setup, with
+ideal clocks before clock tree synthesis, 5% derates and 30 ps
+uncertainty) and FF (hold), from the stage's own report. Global routing,
+detailed routing and DRC have not been reached, so their columns are
+empty. The records below the table give causes and fixes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - RTL
+     - Stage reached
+     - WNS (ps)
+     - TNS (ns)
+     - Hold WNS (ps)
+     - Overflow
+     - DRC
+     - Cells
+     - Area (um2)
+   * - tile 1: first synthesis, depth 8
+     - 1c3597c
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 57,549
+     - 7,155
+   * - tile 1: global placement
+     - 1c3597c
+     - global placement
+     - -1,232
+     - -1,218
+     -
+     -
+     -
+     - 57,549
+     -
+   * - tile 1: placement
+     - about 1c3597c
+     - placement
+     - -241
+     - -33.0
+     - -0.1
+     -
+     -
+     - 57,548
+     - utilization 59.4%
+   * - tile 2: depth 6, port buffers
+     - 7879309 (WP six stages)
+     - placement
+     - -116
+     - -3.2
+     - +9.3
+     -
+     -
+     - 51,489
+     - utilization 57.3%
+   * - tile 3: WP eight stages, shared multiplier
+     - 968db27
+     - placement
+     - +79.7
+     - 0
+     - +9.3
+     -
+     -
+     - 46,129
+     - 6,086 (56.6%)
+   * - top 1: mirrored pairs, tile 3 views
+     - 968db27
+     - placement
+     - -193
+     - -1.19
+     - -18.5
+     -
+     -
+     - 18,037 own
+     - die 901 x 169 um
+
+Records: ``tile_first_synthesis.rst`` (cell count and window depth) and
+``placement.rst`` (both levels' placement runs).

@@ -11,14 +11,40 @@ holds each tile's row and node SRAMs, the feeders that stream them and an
 AHB-Lite slave for trees and group headers. The kit is ASAP7, with
 `core_clk` at 900 MHz at SS and `fab_clk` at 400 MHz.
 
-LAYOUT_PICTURE
+![Top placed: eight tiles (grey) in mirrored pairs with their row SRAMs (green) and node SRAMs (blue)](runs/mrt_top_placed.png)
+
+The top after placement (run "top 1" in `runs/runs.rst`): eight tiles in
+mirrored pairs, each pair with its two row SRAMs outside and both node SRAMs
+in the middle column, the slices' feeders beside their SRAMs and the AHB
+slave in the west strip.
 
 The design is **not signed off**. The state of every target is below; what
 is open stands in `signoff/pending` and `tb/pending` with its figure.
 
 ## Targets and results
 
-RESULTS_TABLE
+Figures come from the runs named, on the RTL of commit 968db27 unless
+stated; `runs/` has each run's record. Nothing is routed yet, so no
+figure below rests on extracted parasitics.
+
+| Target | Limit | Measured | Run | State |
+|---|---|---|---|---|
+| Sample interval, depth-4 trees | 28 cycles | 25 (every lane) | testbench `+test=workload` | met |
+| Interval per further level | +4 cycles | +4 (depth 6: 33, depth 8: 41) | `+test=deep` | met |
+| Residual to readable sample | 5 cycles | 5 (properties at edge 5) | tile schedule, specification | met by design |
+| Bit-exact against the model | all cases | 45 groups, 11 runs pass | `make sim`, `signoff --only bench` | met |
+| Mutants caught | 85% of 30, 70% of 20 | top 90% and 95%, tile 100% and 90% | `signoff --only mutants` | met |
+| Tile cells | about 26,000 (ceiling 52,000) | 46,129 placed | tile 3 | over the estimate |
+| Top's own cells | about 18,000 (ceiling 36,000) | 18,037 placed | top 1 | met |
+| Tile setup at SS, placed | within 55 ps | +79.7 ps | tile 3 | met |
+| Top setup at SS, placed | within 55 ps | -193 ps (fixes in RTL since) | top 1 | open |
+| Hold at FF, placed | 0 | tile +9.3 ps, top -18.5 ps | tile 3, top 1 | open at the top |
+| SLVT share | at most 25% | tile 19.1%, top 14.8% | tile 3, top 1 | met so far |
+| Tile utilization | 58% | 56.6% | tile 3 | met |
+| Early sign-off (constraints, taps) | PARTIAL with no failure | tile and top pass | `signoff run --early` | met |
+| Clock tree, routing, DRC, LVS, IR drop, skew | limits files | not run | | open |
+| Outline 6:1 | fixed at RTL freeze | die 901 x 169 um (5.3:1) at placement | top 1 | open |
+| Full sign-off | SIGNOFF PASS | not run | | open |
 
 ## Documents
 
