@@ -586,3 +586,95 @@ access east to the slice that owns the address. A tree or header access to
 a busy tile is answered at once with ERROR, so that one busy tile cannot
 stall the bus. ``DONE`` and the error bits reach ``ahb_irq`` through a
 synchronizer.
+
+Floorplan
+---------
+
+The die is long east to west, with the decoder abutting the north edge and
+the inverse-transform block the south edge. The slices follow the lane order
+from west to east, and the tiles come in mirrored pairs. A pair is, from
+west to east: the even tile's row SRAM (MY, pins east), the even tile (R0),
+a column with both node SRAMs, the odd tile (MY) and the odd tile's row SRAM
+(R0, pins west). In the middle column the even tile's node SRAM lies above
+the middle line with its pins west (R0) and the odd tile's below it with its
+pins east (R180), so that both read-data pin groups face the tiles' node
+ports at mid-height. Each SRAM faces its tile across a channel of 6 um that
+holds its feeder and the hold buffers of its inputs, and the row SRAMs of
+neighbouring pairs stand back to back. The AHB slave, the synchronizers and
+the clock and reset entry take a strip 30 um wide at the west end.
+
+The sizes below come from the first placement of both levels (runs "tile 3"
+and "top 1"). They replace the plan's first estimate of a 52 x 113 um tile
+and a 750 x 125 um die, because the tile is larger than the 26,000 cells
+that the requirements estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Size
+   * - Row SRAM ``fakeram_256x128``
+     - 16.72 x 84.0 um
+   * - Node SRAM ``fakeram_256x64``
+     - 16.72 x 42.0 um
+   * - Tile
+     - 71.28 x 155.52 um, 46,129 cells, 6,086 um2 of cells at 56.6%
+   * - Pair
+     - 216.72 um wide: three SRAM columns, two tiles and four 6 um channels
+   * - Die
+     - 901 x 169 um, four pairs and the 30 um west strip (5.3:1)
+
+The outline is fixed at RTL freeze, from the frozen tile's area at 58%
+utilization, and is not fixed yet.
+
+A tile is tall and narrow. ``ctx`` and ``res`` pins lie on its north edge
+under their top ports, ``smp`` pins and ``core_clk`` on its south edge,
+``row_`` pins on its west edge and ``node_`` pins at mid-height on its east
+edge (edges as in R0). Mirroring reverses the bit order of an odd tile's
+lanes, so the top crosses those lanes over on M6 and M7 in the strips north
+and south of the tile. Inside the tile the reconstruct unit sits under the
+north edge, the tree walker by the node pins, and the window file in the
+middle with the predictors and the property unit around it.
+
+Budgets at the tile boundary
+----------------------------
+
+The lanes keep 60 ps of each budget for the top (its port buffer, wire,
+crossover and the spread of clock arrival), so the tile's constraints use
+615 ps for ``ctx`` and ``res`` and 505 ps for ``smp``. The links to the slice
+are split so that the two halves fit one period less uncertainty and
+derate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Link
+     - Top's part
+     - Tile's part
+   * - ``node_data``, ``row_in_*``, ``cfg_*`` inputs
+     - 450 ps as the tile's input delay: SRAM clock to output 218 ps plus
+       10% derate (240 ps), channel wire and buffer, and up to 20 ps of
+       clock skew
+     - 631 ps from the pin to the capturing flop
+   * - ``node_addr``, ``node_read``, ``row_out_*``, ``cfg_*`` outputs
+     - 400 ps as the tile's output delay: feeder multiplexer, wire and the
+       SRAM's 50 ps setup plus 10%
+     - 681 ps from the launching flop to the pin
+
+All of these are registered at the tile's side, so the tile's part is a
+flop and a wire, with several hundred picoseconds to spare.
+
+Clocking
+--------
+
+``core_clk`` enters at the west edge and runs on M6 and M7 to the middle of
+the die, then branches as a balanced tree to the four pairs and on to each
+tile's clock pin, each SRAM and the feeders. The top's tree aims each tile
+pin earlier than the top's own sinks by the tile's insertion delay. The
+SRAM clock pins are taken off the macro tree and hung on the register tree
+after clock tree synthesis, no later than and within 20 ps of the tile
+flops that drive their inputs, which keeps hold repair on their 50 ps hold
+to a few buffers an input. Flops on port paths at each level lie within 25
+ps of their mean at SS and FF, and every ``core_clk`` sink across the
+hierarchy within 100 ps on flat timing. ``fab_clk`` stays in the west strip.
+Clock trees are not built yet.

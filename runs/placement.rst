@@ -71,5 +71,30 @@ and ``ahb_hreadyout`` through the reset's new force of those outputs.
 Fixes, in the RTL and constraints after this run: each lane now closes its
 ports through its own reset synchronizer beside them (commit 9fb9f27), and
 the fabric reset's input delay is 500 ps, a requirement on the SoC's reset
-controller stated in the interface specification. The top has not been
-placed again with these fixes, so its figure is still open.
+controller stated in the interface specification.
+
+Run "top 2" placed the top again on RTL 9fb9f27 with the same tile views
+(``make top-place TOP_TILE_PREREQ=``, so the tile was not rebuilt):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Own cells
+     - WNS (ps)
+     - TNS (ns)
+     - Hold WNS at FF (ps)
+   * - top 1
+     - 18,037
+     - -193.2
+     - -1.19
+     - -18.5
+   * - top 2
+     - 18,100
+     - +175.8
+     - 0
+     - -18.6
+
+Setup now meets the placement target at the top too. Hold at FF is still
+-18.6 ps after placement; its paths were not read in this run, and hold is
+repaired after clock tree synthesis, which has not been built.

@@ -80,6 +80,16 @@ empty. The records below the table give causes and fixes.
      -
      - 18,037 own
      - die 901 x 169 um
+   * - top 2: a reset synchronizer per lane
+     - 9fb9f27
+     - placement
+     - +175.8
+     - 0
+     - -18.6
+     -
+     -
+     - 18,100 own
+     - die 901 x 169 um, 72.1% of the free core
 
 Records: ``tile_first_synthesis.rst`` (cell count and window depth) and
 ``placement.rst`` (both levels' placement runs).

@@ -13,7 +13,7 @@ AHB-Lite slave for trees and group headers. The kit is ASAP7, with
 
 ![Top placed: eight tiles (grey) in mirrored pairs with their row SRAMs (green) and node SRAMs (blue)](runs/mrt_top_placed.png)
 
-The top after placement (run "top 1" in `runs/runs.rst`): eight tiles in
+The top after placement (run "top 2" in `runs/runs.rst`): eight tiles in
 mirrored pairs, each pair with its two row SRAMs outside and both node SRAMs
 in the middle column, the slices' feeders beside their SRAMs and the AHB
 slave in the west strip.
@@ -23,8 +23,8 @@ is open stands in `signoff/pending` and `tb/pending` with its figure.
 
 ## Targets and results
 
-Figures come from the runs named, on the RTL of commit 968db27 unless
-stated; `runs/` has each run's record. Nothing is routed yet, so no
+Figures come from the runs named: the tile on the RTL of commit 968db27
+and the top on 9fb9f27; `runs/` has each run's record. Nothing is routed yet, so no
 figure below rests on extracted parasitics.
 
 | Target | Limit | Measured | Run | State |
@@ -35,16 +35,35 @@ figure below rests on extracted parasitics.
 | Bit-exact against the model | all cases | 45 groups, 11 runs pass | `make sim`, `signoff --only bench` | met |
 | Mutants caught | 85% of 30, 70% of 20 | top 90% and 95%, tile 100% and 90% | `signoff --only mutants` | met |
 | Tile cells | about 26,000 (ceiling 52,000) | 46,129 placed | tile 3 | over the estimate |
-| Top's own cells | about 18,000 (ceiling 36,000) | 18,037 placed | top 1 | met |
+| Top's own cells | about 18,000 (ceiling 36,000) | 18,100 placed | top 2 | met |
 | Tile setup at SS, placed | within 55 ps | +79.7 ps | tile 3 | met |
-| Top setup at SS, placed | within 55 ps | -193 ps (fixes in RTL since) | top 1 | open |
-| Hold at FF, placed | 0 | tile +9.3 ps, top -18.5 ps | tile 3, top 1 | open at the top |
-| SLVT share | at most 25% | tile 19.1%, top 14.8% | tile 3, top 1 | met so far |
+| Top setup at SS, placed | within 55 ps | +175.8 ps | top 2 (RTL 9fb9f27) | met |
+| Hold at FF, placed | 0 | tile +9.3 ps, top -18.6 ps | tile 3, top 2 | open at the top (repair after the clock tree) |
+| SLVT share | at most 25% | tile 19.1%, top 14.7% | tile 3, top 2 | met so far |
 | Tile utilization | 58% | 56.6% | tile 3 | met |
 | Early sign-off (constraints, taps) | PARTIAL with no failure | tile and top pass | `signoff run --early` | met |
 | Clock tree, routing, DRC, LVS, IR drop, skew | limits files | not run | | open |
-| Outline 6:1 | fixed at RTL freeze | die 901 x 169 um (5.3:1) at placement | top 1 | open |
+| Outline 6:1 | fixed at RTL freeze | die 901 x 169 um (5.3:1) at placement | top 2 | open |
 | Full sign-off | SIGNOFF PASS | not run | | open |
+
+## Open items
+
+- The tile is 1.8 times the requirements' estimate of 26,000 cells. The
+  weighted predictor is its largest unit; sharing its multipliers saved
+  16%, and sharing more needs a longer latency, which slows root-leaf trees.
+- Hold at FF after the top's placement is -18.6 ps; hold is repaired after
+  the clock tree, which is not built yet.
+- Scan chains are not stitched, and no clock tree, routing, GDS or full
+  `signoff run` exists yet, so sign-off's layout, timing with parasitics,
+  DRC, LVS, power and IR checks have not run. The project's own scripts
+  (flat timing, skew, four-state reset simulation, scan shift, IR, the
+  window file report) are not written yet.
+- The top's mutant check passes with no margin (26 of 30 on the latest
+  RTL): three survivors are proved or argued unobservable at the ports
+  (a constant bit, power-only clock-gate enables, a port gate that opens
+  while the tile is still in reset).
+- CI takes about 55 minutes, over the 20 it aims at, mostly for the
+  mutants and the tile's global placement.
 
 ## Documents
 
