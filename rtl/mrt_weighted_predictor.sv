@@ -238,11 +238,12 @@ module mrt_weighted_predictor
   // and search for the leading one, we test sum + 1 >= 2^k for each k, which
   // holds when a bit at k or above is set or the bits below k are all ones.
   // The table also holds 3L, so that w * L is the sum of two rows taken from
-  // {0, L, 2L, 3L} by w[1:0] and w[3:2].
+  // {0, L, 2L, 3L} by w[1:0] and w[3:2]. The high row is four times one of
+  // those, and is held without its two low bits, which are always zero.
 
   logic [SHIFTS-1:0] s2_shift [4];
   logic [PRODUCT_W-1:0] s2_low_row [4];
-  logic [PRODUCT_W-1:0] s2_high_row [4];
+  logic [PRODUCT_W-3:0] s2_high_row [4];
 
   for (genvar i = 0; i < 4; i++) begin : g_reciprocal
     logic [SUM_W-1:0] error_sum;
@@ -284,9 +285,9 @@ module mrt_weighted_predictor
       endcase
       case (max_weight[i][3:2])
         2'd0: s2_high_row[i] <= '0;
-        2'd1: s2_high_row[i] <= single << 2;
-        2'd2: s2_high_row[i] <= single << 3;
-        default: s2_high_row[i] <= triple << 2;
+        2'd1: s2_high_row[i] <= single[PRODUCT_W-3:0];
+        2'd2: s2_high_row[i] <= single[PRODUCT_W-3:0] << 1;
+        default: s2_high_row[i] <= triple[PRODUCT_W-3:0];
       endcase
     end
   end
@@ -302,7 +303,7 @@ module mrt_weighted_predictor
     logic [PRODUCT_W-1:0] product;
     logic [PRODUCT_W-1:0] scaled;
 
-    assign product = s2_low_row[i] + s2_high_row[i];
+    assign product = s2_low_row[i] + {s2_high_row[i], 2'b00};
 
     always_comb begin
       scaled = '0;

@@ -3,13 +3,17 @@
 # Clock tree
 set ::env(MRT_CTS_ROOT_BUF) BUFx12f_ASAP7_75t_L
 set ::env(MRT_CTS_BUF_LIST) {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
-set ::env(MRT_CTS_CLUSTER_SIZE) 30
-set ::env(MRT_CTS_CLUSTER_DIAMETER) 40
+# Leaf clusters of 30 flops within 40 um left 17 clock pins of the weighted
+# predictor at 74 ps of slew at TT in run "tile 4", against 60.
+set ::env(MRT_CTS_CLUSTER_SIZE) 20
+set ::env(MRT_CTS_CLUSTER_DIAMETER) 30
 
 # Repair margins in ps. Hold inside a tile reads a few ps worse on flat
 # timing than alone, so the tile keeps a margin of its own.
+# Setup read 7 ps worse with extracted parasitics than at global route in
+# run "tile 4", so repair keeps a setup margin as well.
 set ::env(HOLD_SLACK_MARGIN) 12
-set ::env(SETUP_SLACK_MARGIN) 0
+set ::env(SETUP_SLACK_MARGIN) 15
 
 # Routing
 set ::env(MRT_SIGNAL_LAYERS) M2-M5

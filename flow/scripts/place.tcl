@@ -3,8 +3,21 @@
 source [file join [file dirname [info script]] load.tcl]
 
 set block [ord::get_db_block]
-estimate_parasitics -placement
 
+# Hierarchical synthesis keeps constant operands at module boundaries, so
+# that one tie cell can drive hundreds of inputs (734 in the weighted
+# predictor of run "tile 4", far over the slew limit). Every load gets a tie
+# cell of its own beside it, now that the loads are placed.
+foreach {cell port} [concat $::env(TIELO_CELL_AND_PORT) $::env(TIEHI_CELL_AND_PORT)] {
+  set lib_cell [lindex [get_lib_cells $cell] 0]
+  if {$lib_cell eq ""} {
+    mrt_fail "tie cell $cell not in the libraries"
+  }
+  repair_tie_fanout -separation $::env(TIE_SEPARATION) \
+    [get_name [get_property $lib_cell library]]/$cell/$port
+}
+
+estimate_parasitics -placement
 repair_design
 
 detailed_placement
