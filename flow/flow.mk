@@ -248,7 +248,7 @@ TOP_BACKEND  = $(MRT_FLOW_DIR)/mrt_top/backend.tcl
 TOP_BACK_ENV = $(TOP_ENV) MRT_BACKEND=$(TOP_BACKEND)
 TOP_BACK_FILES = $(TOP_STAGE_FILES) $(TOP_BACKEND)
 
-$(eval $(call mrt_back_stage,$(TOP_DIR),$(TOP_BACK_ENV) MRT_CLOCKS_BUILT=0,4_cts,3_2_scan,$(MRT_SCRIPTS)/cts.tcl $(TOP_BACK_FILES)))
+$(eval $(call mrt_back_stage,$(TOP_DIR),$(TOP_BACK_ENV) MRT_CLOCKS_BUILT=0,4_cts,3_2_scan,$(MRT_SCRIPTS)/cts.tcl $(MRT_SCRIPTS)/top_clock.tcl $(TOP_BACK_FILES)))
 $(eval $(call mrt_back_stage,$(TOP_DIR),$(TOP_BACK_ENV) MRT_CLOCKS_BUILT=1,5_1_grt,4_cts,$(MRT_SCRIPTS)/global_route.tcl $(TOP_BACK_FILES)))
 $(eval $(call mrt_back_stage,$(TOP_DIR),$(TOP_BACK_ENV) MRT_CLOCKS_BUILT=1,5_2_route,5_1_grt,$(MRT_SCRIPTS)/detail_route.tcl $(TOP_BACK_FILES)))
 $(eval $(call mrt_back_stage,$(TOP_DIR),$(TOP_BACK_ENV) MRT_CLOCKS_BUILT=1,6_final,5_2_route,$(MRT_SCRIPTS)/final.tcl $(TOP_BACK_FILES)))

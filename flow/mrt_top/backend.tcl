@@ -19,7 +19,14 @@ set ::env(MRT_FILL_CELLS) {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
 # Hold buffers allowed, in percent of the cells
 set ::env(MRT_HOLD_BUFFER_PCT) 30
 
-# Timing repair at global route is left out at the top: with the clock tree
-# as it stands, setup repair had made no progress after 55 CPU minutes on 407
-# endpoints (the worst the tiles' reset pins), and hold repair was no faster.
-set ::env(MRT_GRT_TIMING_REPAIR) 0
+# Timing repair at global route was left out in run "top 3", whose clock
+# tree missed hold by 170 ps; with the own trunk it runs again.
+
+# Own trunk from the west entry along the south strip to the middle of the
+# tile pins, a balanced tap tree to each lane, and delay at the lanes' roots
+# (see top_clock.tcl)
+set ::env(MRT_CTS_TRUNK) 1
+set ::env(MRT_TRUNK_SPACING_UM) 80
+set ::env(MRT_BALANCE_BUF) BUFx2_ASAP7_75t_L
+set ::env(MRT_BALANCE_TOLERANCE_PS) 8
+set ::env(MRT_SRAM_LEAD_PS) 10

@@ -21,11 +21,22 @@ foreach inst [$block getInsts] {
 }
 
 repair_clock_inverters
-clock_tree_synthesis -sink_clustering_enable -balance_levels \
+set tree_options [list -sink_clustering_enable \
   -root_buf $::env(MRT_CTS_ROOT_BUF) -buf_list $::env(MRT_CTS_BUF_LIST) \
   -sink_clustering_size $::env(MRT_CTS_CLUSTER_SIZE) \
   -sink_clustering_max_diameter $::env(MRT_CTS_CLUSTER_DIAMETER) \
-  -repair_clock_nets
+  -repair_clock_nets]
+# A level with an own trunk (MRT_CTS_TRUNK) builds it first, and the builder
+# then makes a tree for each net at its end, without balancing them.
+set trunk [expr {[info exists ::env(MRT_CTS_TRUNK)] && $::env(MRT_CTS_TRUNK)}]
+if {$trunk} {
+  source [file join [file dirname [info script]] top_clock.tcl]
+  lassign [mrt_top_trunk $block] clock_nets balance_groups
+  detailed_placement
+  clock_tree_synthesis {*}$tree_options -obstruction_aware -clk_nets [join $clock_nets " "]
+} else {
+  clock_tree_synthesis {*}$tree_options
+}
 
 # Each SRAM clock pin joins the leaf net that clocks most of the flops
 # driving its inputs.
@@ -58,6 +69,13 @@ set ::clock_tree_built 1
 mrt_read_sdc $::env(MRT_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+set balance_lines {}
+if {$trunk} {
+  set balance_lines [mrt_balance_roots $block $balance_groups]
+  puts [join $balance_lines \n]
+  detailed_placement
+  estimate_parasitics -placement
+}
 
 write_db $out/${stage}_tree.odb
 report_clock_skew -setup -scenes slow > $out/${stage}_skew.rpt
@@ -104,7 +122,7 @@ foreach inst [$block getInsts] {
 write_db $out/$stage.odb
 report_checks -path_delay max -scenes slow -group_path_count 20 -fields {fanout capacitance slew} -digits 1 > $out/${stage}_paths.rpt
 report_checks -path_delay min -scenes fast -group_path_count 20 -fields {fanout capacitance slew} -digits 1 > $out/${stage}_hold_paths.rpt
-mrt_write_report $out/$stage.rpt [list \
+mrt_write_report $out/$stage.rpt [concat [list \
   "setup_wns_ss_ps [format %.1f [sta::worst_slack -max -scene slow]]" \
   "setup_tns_ss_ps [format %.1f [sta::total_negative_slack -max -scene slow]]" \
   "hold_wns_ff_ps_before_repair [format %.1f $hold_before]" \
@@ -112,4 +130,4 @@ mrt_write_report $out/$stage.rpt [list \
   "hold_wns_ss_ps [format %.1f [sta::worst_slack -min -scene slow]]" \
   "hold_buffers $hold_buffers" \
   "clock_buffers $clock_buffers" \
-  "srams_hung [llength $hung]"]
+  "srams_hung [llength $hung]"] $balance_lines]
