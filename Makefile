@@ -21,6 +21,7 @@ model-test:
 -include tests/unit/top.mk
 -include tb/sim.mk
 -include tb/reset_x.mk
+-include tb/mutants.mk
 -include tb/scan.mk
 -include flow/flow.mk
 -include flow/reports.mk

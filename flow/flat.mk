@@ -10,10 +10,10 @@ FLAT_DIR  ?= $(MRT_BUILD)/flat
 FLAT_TARGETS = flat-timing flat-timing-test
 $(FLAT_TARGETS): TOP_NETLIST    ?= $(MRT_BUILD)/signoff/mrt_top/layout/final.v
 $(FLAT_TARGETS): TILE_NETLIST   ?= $(MRT_BUILD)/signoff/mrt_tile/layout/final.v
-$(FLAT_TARGETS): TOP_SPEF_slow  ?= $(MRT_BUILD)/signoff/mrt_top/parasitics/slow.spef
-$(FLAT_TARGETS): TOP_SPEF_fast  ?= $(MRT_BUILD)/signoff/mrt_top/parasitics/fast.spef
-$(FLAT_TARGETS): TILE_SPEF_slow ?= $(MRT_BUILD)/signoff/mrt_tile/parasitics/slow.spef
-$(FLAT_TARGETS): TILE_SPEF_fast ?= $(MRT_BUILD)/signoff/mrt_tile/parasitics/fast.spef
+$(FLAT_TARGETS): TOP_SPEF_slow  ?= $(MRT_BUILD)/signoff/mrt_top/parasitics/SS.spef
+$(FLAT_TARGETS): TOP_SPEF_fast  ?= $(MRT_BUILD)/signoff/mrt_top/parasitics/FF.spef
+$(FLAT_TARGETS): TILE_SPEF_slow ?= $(MRT_BUILD)/signoff/mrt_tile/parasitics/SS.spef
+$(FLAT_TARGETS): TILE_SPEF_fast ?= $(MRT_BUILD)/signoff/mrt_tile/parasitics/FF.spef
 
 # FLAT_NO_PARASITICS=1 times the netlists without SPEF and with ideal
 # clocks, as on the placed netlists before the clock tree is built.

@@ -582,6 +582,28 @@ def wp_overflow():
     return header, nodes, encode_with(header, nodes, follow(image)), "rows alternating at the sample limits"
 
 
+# The q3 product takes the west step W - NW (in eighths) once and again four
+# places up, since p3e = 5. Each row rises over the one above by a step whose
+# low four bits are all ones, so on every sample below row 0 those two copies
+# carry into each other at bits 6 and 7, next to the bit 6 of
+# p3a + p3b + p3c = 72 in the rounding row. Every sample takes the weighted
+# predictor, so a carry lost in that sum shows in the samples.
+WP_PRODUCTS_PARAMETERS = WeightedParameters(p1=12, p2=20, p3a=31, p3b=31, p3c=10, p3d=7, p3e=5, w=(2, 3, 1, 15))
+
+
+def wp_products():
+    rng = random.Random(0x57505244)
+    width, height = 64, 6
+    header = GroupHeader(width, height, channel=6, stream=5, weighted=WP_PRODUCTS_PARAMETERS)
+    image = picture(rng, width, 1, rng.randrange(-8000, 8000), 900, 300)
+    for _ in range(1, height):
+        step = 15 + 16 * rng.randrange(4)
+        image.append([clip_sample(value + step) for value in image[-1]])
+    nodes = [leaf_word(60, 6)]
+    description = "weighted predictor alone, p3e = 5, rows rising by steps of 15 modulo 16"
+    return header, nodes, encode_with(header, nodes, follow(image)), description
+
+
 def extremes():
     rng = random.Random(0x45585452)
     header = GroupHeader(16, 3, channel=65535, stream=(1 << 20) - 1,
@@ -785,6 +807,7 @@ def group_cases():
     cases["range_error"] = range_error()
     cases["wp_overflow"] = wp_overflow()
     cases["extremes"] = extremes()
+    cases["wp_products"] = wp_products()
     for index in range(len(RANDOM_SHAPES)):
         cases[f"random_{index}"] = random_case(index)
     for index in range(2):

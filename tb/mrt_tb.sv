@@ -1221,10 +1221,10 @@ module mrt_tb;
   endtask
 
   task automatic test_range();
-    string names [3] = '{"range_error", "wp_overflow", "extremes"};
+    string names [4] = '{"range_error", "wp_overflow", "extremes", "wp_products"};
     for (int lane = 0; lane < LANES; lane++) begin
-      for (int step = 0; step < 3; step++)
-        plan_add(lane, names[(lane + step) % 3]);
+      foreach (names[step])
+        plan_add(lane, names[(lane + step) % 4]);
       if (lane % 2 == 1)
         lane_settings(lane, 25, 25, 10, 2);
     end
