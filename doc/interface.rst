@@ -99,7 +99,9 @@ lane are ``[8*i+7:8*i]`` for ``ctx_data``, ``[32*i+31:32*i]`` for
      - in
      -
      - west
-     - AHB-Lite slave inputs, ``fab_clk``.
+     - AHB-Lite slave inputs, ``fab_clk``. The slave takes NONSEQ and SEQ
+       alike and reads only ``ahb_htrans[1]``, so IDLE and BUSY are both
+       ignored.
    * - ``ahb_hreadyout``, ``ahb_hrdata[31:0]``, ``ahb_hresp``
      - out
      -

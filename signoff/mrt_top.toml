@@ -86,6 +86,11 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and their chains stitched after placement"
 
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]"]
+reason = "the slave takes NONSEQ and SEQ alike and tells them from IDLE and BUSY by bit 1 alone (Interface, Top ports)"
+
 [[macro]]
 name = "mrt_tile"
 lef = "$tile_views/mrt_tile.lef"

@@ -26,6 +26,17 @@ if {[regexp {(\d+) .*violations} $text]} {
   mrt_fail "illegal placement: $text"
 }
 
+# A Verilog reader refuses a net that has an instance's name, as the
+# top's hand-built clock nets of run "top 4" had.
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$block findInst $name] ne "NULL"} {
+    if {[$block findNet ${name}_net] ne "NULL" || ![$net rename ${name}_net]} {
+      mrt_fail "net $name shares its name with an instance and cannot be renamed"
+    }
+  }
+}
+
 # The database and DEF are written before extraction, which drops the
 # router's patches.
 write_db $out/$stage.odb
