@@ -86,6 +86,29 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and their chains stitched after placement"
 
+# Clock-domain crossings (Specification, AHB crossing and Resets)
+[[crossing]]
+scheme = "synchroniser"
+from = ["core_irq_q", "u_ahb_slave.fab_req", "u_cfg_bridge.core_ack", "u_cfg_bridge.core_reset_state"]
+reason = "request and acknowledge of the four-phase AHB handshake, the interrupt and the core reset state, each through two plain flops"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["g_lane[*].u_port_reset_sync.meta_q", "g_lane[*].u_port_reset_sync.sync_q", "u_core_reset_sync.meta_q", "u_core_reset_sync.sync_q"]
+modes = ["func"]
+reason = "asserted asynchronously and released through two stages, in the core synchronizer and in each lane's port reset synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb_slave.fab_addr", "u_ahb_slave.fab_write", "u_ahb_slave.fab_wdata"]
+reason = "held address and data, loaded before the request rises and stable until the acknowledge returns; the core side takes them on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg_bridge.core_rdata", "u_cfg_bridge.core_error"]
+reason = "the core side's response, loaded before the acknowledge rises and held until the request falls; the slave takes it on the synchronized acknowledge"
+
 [[allow]]
 what = "unread_input"
 names = ["ahb_htrans[0]"]
