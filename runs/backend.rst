@@ -116,11 +116,64 @@ design. The scan simulation ran on the stitched netlists of stage 3_2 at both
 levels, and again on the routed tile netlist (``6_final.v``, with its hold
 buffers), where all six chains pass. The routed top does not exist yet.
 
+Tile run 5
+----------
+
+Run "tile 5" (commit 432ac3f) took the four fixes of the tile's first
+sign-off through the whole flow, in a build folder of its own:
+
+- The weighted predictor's high row is held without its two low bits,
+  which are always zero. Synthesis had removed those constant columns of the
+  unpacked array and named the remaining flops ``s2_high_row[i][0..25]``
+  for RTL bits 2 to 27, so that the rtl check compared the wrong bits. The
+  new module is proved equal to the old one (``equiv_make`` and
+  ``equiv_simple -seq 5``, 27,838 points).
+- ``repair_tie_fanout`` runs after global placement and gives every load a
+  tie cell of its own (5,148 before the scan stitch removes those on SI).
+- Clock leaves hold 20 flops within 30 um instead of 30 within 40 um.
+- Repair keeps 15 ps of setup margin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup WNS (ps)
+     - Hold WNS (ps)
+     - Notes
+   * - placement
+     - +78.6
+     - +9.5
+     - 51,157 cells with the SI tie cells, utilization 58.6%
+   * - clock tree
+     - +21.9
+     - +9.4
+     - 706 clock buffers, 2,252 hold buffers
+   * - global route
+     - +15.7
+     - +12.0
+     - no overflow
+   * - detailed route
+     -
+     -
+     - 0 violations
+   * - final, extracted
+     - +14.3
+     - +1.1
+     - 50,347 cells, 6,492 um2, SLVT 17.6%
+
+Sign-off of run tile 5 passed every check that had failed on run tile 4:
+setup +14.3 ps and hold +2.8 ps (sign-off's figures), clock slew 56.4 ps at
+TT, no electrical miss, and the rtl check with all registers equal. Its
+first run failed only on the four pending rows that these fixes had closed,
+and was run again with them removed. The port registers spread 52.0 ps about
+their mean at SS (``res_ready`` 52 ps early), inside sign-off's bar of
+55.6 ps but further over the review's 25 ps than in run tile 4.
+
 Top clock tree
 --------------
 
-The top's clock tree took four attempts, all on the tile's views from its
-global-routed database, and none closed hold:
+The first four attempts (run "top 3") left the clock tree to the builder
+and none closed hold:
 
 .. list-table::
    :header-rows: 1
@@ -139,7 +192,7 @@ global-routed database, and none closed hold:
      - hung on the built tree at a target arrival
      - mean 716 ps at the time of hanging
      - -374 ps
-     - RSZ-0060 at 7,417 buffers; two tiles found only trunk nets near them
+     - RSZ-0060 at 7,417 buffers
    * - 3
      - as 2, nearest arrival with a wire penalty
      - 880 to 1,080 ps; tile 7's pin 1,147 ps
@@ -149,40 +202,86 @@ global-routed database, and none closed hold:
      - on the builder's macro tree, repair capped at 30%
      -
      - -204 ps
-     - 11,145 buffers, -169 ps left; setup -616 ps on scan ports
+     - 11,145 buffers, -169 ps left
 
-In attempt 1 the builder balanced the gated branches of the slices against
-the tiles' Liberty insertion with chains of up to 22 delay buffers (370 ps)
-ahead of the clock gates:
+The builder balanced the slices' gated branches against the tiles'
+Liberty insertion with chains of up to 22 delay buffers ahead of the clock
+gates, which put the top's registers 200 to 370 ps behind the tiles' own.
+Two experiments on the run-4 database showed the rest of the cause. With
+the tile pins and SRAMs taken off, the builder still put the registers at
+888 ps (mean, SS), 300 ps of it in the wire buffers that
+``-repair_clock_nets`` puts between the west port and the root; and its
+tree over the eight tile pins alone, from a root at the port, spread them
+from 633 to 837 ps, the middle tiles first.
+
+The top now builds its own trunk and tap tree (``flow/scripts/top_clock.tcl``):
+
+- The trunk runs from the west port down the west strip and along the south
+  strip, under the tiles, to the middle of the tile clock pins, with a
+  ``BUFx12f`` at most every 80 um.
+- A binary tap tree along the south strip splits the tile pins in halves at
+  each level. The pins lie symmetrically about the middle, so that every
+  branch from the root to a tap has the same length and the same buffers.
+- Every clock load joins the lane of the nearest tile pin. A lane's tap
+  drives one root each for the tile pin, for each clock gate, for the
+  ungated registers and for each SRAM clock pin, the last as a buffer
+  beside the pin. The builder makes a tree for every root net and gated
+  net (``clock_tree_synthesis -clk_nets``) and balances none of them
+  against each other.
+- Delay buffers (``BUFx2``) ahead of the roots then bring every group to
+  the latest group's mean arrival at SS, within 8 ps. A tile's registers
+  count as its pin's arrival plus the view's ``max_clock_tree_path``
+  (265 ps at SS), since the port registers sit at the late end of the
+  tile's tree. An SRAM is aimed 10 ps ahead of its lane's registers.
+
+An earlier form of this tree hung the SRAM clock pins on a leaf net of
+their feeder flops' gates, as before; the wire to the pin then clocked the
+node SRAM of lane 6 257 ps after its feeder flops at FF, and hold missed by
+162 ps. With a root of their own, the SRAMs take part in the balance.
+
+On the tile 4 views, the balance took five rounds and 553 delay buffers:
 
 .. code-block:: text
 
-   75.0  374.0 ^ clkbuf_0_core_clk/Y (BUFx12f_ASAP7_75t_L)
-   ...
-   16.6  533.3 ^ delaybuf_135_core_clk/Y (BUFx12f_ASAP7_75t_L)
-   ...   (20 more)
-   80.1  969.7 ^ clkbuf_leaf_2_core_clk/Y (BUFx8_ASAP7_75t_L)
-   47.4 1017.0 ^ g_lane[1].u_slice/u_row_feeder/u_read_gate/u_icg/GCLK
+   balance_before_ps 658.3-942.7 0:667-896 1:718-924 2:658-943 3:706-874 ...
+   balance_target_ps 942.7
+   balance_placed_ps 935.5-960.0 0:936-952 1:936-954 2:942-960 3:937-958 ...
 
-That put the top's registers 200 to 370 ps behind the tiles' own, so every
-path from a tile into the top and every SRAM write input missed hold.
-Hanging the tile pins by hand (attempts 2 and 3) moved the misses without
-removing them, because the nets picked at the time of hanging were slowed
-by the new loads and long wires, and was taken out again. The setup misses
-of attempt 4 were the scan ports, which the flow timed at the functional
-clock; the flow now leaves their setup to the shift mode, and the fab_clk
-chain is now timed against fab_clk.
+.. list-table::
+   :header-rows: 1
 
-What the top needs is a tree designed for it rather than the builder's
-balancing: an own trunk from the west entry to the middle and along the
-pairs, the clock gates on it at one level, the tile pins taken off it early
-by their insertion, and scan chains ordered by clock leaf after the tree.
+   * - Stage
+     - Setup WNS (ps)
+     - Hold WNS (ps)
+     - Notes
+   * - clock tree, before repair
+     -
+     - -59.0
+     -
+   * - clock tree
+     - +20.1
+     - +3.5
+     - 2,596 hold buffers, 1,022 clock buffers
+   * - global route
+     - +1.4
+     - +9.0
+     - no overflow; -305 ps of setup before repair
+   * - detailed route
+     -
+     -
+     - 0 violations
+   * - final, extracted
+     - +119.5
+     - -24.0
+     - 30,088 cells, SLVT 9.2%
 
-After attempt 4 the top went on to global routing without timing repair
-(setup repair there had made no progress after 55 CPU minutes): no
-overflow, M2 at 16% and M6 at 9%, setup -209.8 ps (TNS -32.8 ns, worst at
-the tiles' ``core_rst_n`` pins) and hold -175.9 ps. Detailed routing was
-started and stopped unfinished at the end of the session, still in its
-first iteration after 40 minutes, so the top has no GDS and its full
-sign-off has not run.
-
+The full sign-off of run top 4 (``signoff run signoff/mrt_top.toml``)
+passed 21 checks, DRC, LVS, routing, rtl, equiv, gatesim, power and mutants
+among them, and failed seven. Structure (``ahb_htrans[0]`` unread) and
+crossings (no entries yet) were configuration and pass in a check run with
+the entries now listed. The others are the design's: setup of -1.30 ns in
+mode func on the scan inputs that feed the tiles, whose stitch nets no
+repair buffered; hold of -12.6 ps on SI paths between lanes 6 and 7; clock
+slew of 137.9 ps on 200 leaf pins; the static drop at the east edge (6.7%);
+and levels, since the tile inside is that of run tile 4. Each stands in
+``signoff/pending`` with its figure, together with the flat timing figures.

@@ -122,6 +122,27 @@ records below the table give causes and fixes.
      - 18,249 own and 11,145 hold buffers
      -
 
+   * - tile 5: high row without zero bits, tie cells per load, smaller clock leaves
+     - 432ac3f
+     - GDS, full sign-off
+     - +14.3 (sign-off, SS)
+     - 0
+     - +2.8 (sign-off, FF)
+     - 0
+     - 0
+     - 50,347
+     - 6,492
+   * - top 4: own trunk and tap tree, on the tile 4 views
+     - 432ac3f (tile 4 inside)
+     - GDS, full sign-off (FAIL, 21 checks pass)
+     - -1,297 (sign-off, SS, scan inputs)
+     - -11.6
+     - -12.6 (sign-off, FF)
+     - 0
+     - 0
+     - 30,088 own
+     -
+
 Records: ``tile_first_synthesis.rst`` (cell count and window depth),
 ``placement.rst`` (both levels' placement runs) and ``backend.rst`` (scan,
 clock trees, routing and the first sign-off of the tile).

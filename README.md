@@ -13,66 +13,68 @@ AHB-Lite slave for trees and group headers. The kit is ASAP7, with
 
 ![Tile routed: weighted predictor (red), window file (blue), reconstruct unit (yellow), walker (cyan), properties (green), predictor bank (purple)](runs/mrt_tile_routed.png)
 
-The tile after routing (run "tile 4" in `runs/runs.rst`): the reconstruct
+The tile after routing (run "tile 5" in `runs/runs.rst`): the reconstruct
 unit under the north edge, the window file in the middle with the weighted
-predictor around it, the walker by the node pins on the east edge. The top after
-global routing (run "top 3") is in `runs/mrt_top_placed.png`: the eight
-tiles in mirrored pairs with their row and node SRAMs, the feeders beside
-the SRAMs and the AHB slave in the west strip. It has no detailed routing
-yet.
+predictor around it, the walker by the node pins on the east edge. The
+routed top (run "top 4", built on the tile of run "tile 4") is in
+`runs/mrt_top_routed.png`: the eight tiles in mirrored pairs with their row
+and node SRAMs, the feeders beside the SRAMs and the AHB slave in the west
+strip.
 
-The design is **not signed off**. The state of every target is below; what
-is open stands in `signoff/pending` with its figure.
+The tile is **signed off**: `signoff run signoff/mrt_tile.toml` gives
+SIGNOFF PASS on run "tile 5" (27 checks pass, the rest not applicable). The
+top is **not signed off**. The state of every target is below; what is open
+stands in `signoff/pending` with its figure.
 
 ## Targets and results
 
-Figures come from the runs named, on the RTL of commit 35517e4 (the tile's
-RTL is unchanged since 968db27); `runs/` has each run's record. Tile figures
-marked "tile 4" are sign-off's, on extracted parasitics.
+Figures come from the runs named. Run "tile 5" is commit 432ac3f's RTL, and
+its sign-off ran at commit 80cb317. Run "top 4" is the same RTL with the
+tile of run "tile 4" inside (the tile's RTL before the weighted predictor's
+high row lost its two zero bits, which is proved equal), built by the
+scripts of commit d0abbf7 and a final stage of commit 9a7d43d; its
+sign-off ran at commit 9a7d43d. `runs/` has each run's record.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
 | Sample interval, depth-4 trees | 28 cycles | 25 (every lane) | testbench `+test=workload` | met |
 | Interval per further level | +4 cycles | +4 (depth 6: 33, depth 8: 41) | `+test=deep` | met |
-| Bit-exact against the model | all cases | 45 groups, 11 runs pass | `make sim`, `signoff --only bench` | met |
-| Coverage | 90% lines and branches | tile 100% / 99.7% (tile 4); top 99.9% / 99.4% on the RTL before the `ahb_irq` change | `signoff --only coverage` | met |
-| Mutants caught | 85% of 30, 70% of 20 | tile 96.7% and 90% | tile 4 | met |
+| Bit-exact against the model | all cases | 46 groups, 11 runs pass | `make sim`, `signoff --only bench` | met |
+| Coverage | 90% lines and branches | met at both levels | tile 5, top 4 sign-off | met |
+| Mutants caught | 85% of 30, 70% of 20 | tile 100% and 90%, top 86.7% and 90% | `signoff --only mutants` | met, survivors listed |
 | Four-state reset simulation | no unknown control output | 44 tile and 391 top signals known | `make reset-x` | met |
 | Scan shift through every chain | every chain whole | 6 tile chains, 53 top chains | `make scan-shift-tile`, `scan-shift-top` (stitched netlists) | met |
-| Tile cells | about 26,000 (ceiling 52,000) | 49,972 routed (43,937 logic) | tile 4 | over the estimate |
-| Tile setup at SS | 0 | -6.5 ps (2 endpoints) | tile 4 | open |
-| Tile hold at FF | 0 | +5.9 ps | tile 4 | met |
-| Tile clock slew at TT | 60 ps | 74.3 ps on 17 pins | tile 4 | open |
-| Tile slew, capacitance | Liberty | 1,375 pins over behind one tie cell | tile 4 | open |
-| Tile DRC, LVS, routing | clean | 0 violations | tile 4 | met |
-| Tile power, static drop | 0.75% | 1.87 mW, 0.14% | tile 4 | met |
-| Tile port register spread | 25 ps (review R7) | 31.8 ps | tile 4 | open |
-| SLVT share | at most 25% | tile 17.8%, top 15.0% (placed) | tile 4, top 3 | met so far |
-| Top clock tree and hold | 0 | -169 ps after 11,145 hold buffers | top 3 | open |
-| Top routing, GDS, full sign-off | SIGNOFF PASS | global route only (no overflow, setup -209.8 ps, hold -175.9 ps); detailed route stopped unfinished | top 3 | open |
+| Tile cells | about 26,000 (ceiling 52,000) | 50,347 routed | tile 5 | over the estimate |
+| Tile setup at SS, hold at FF | 0 | +14.3 ps, +2.8 ps | tile 5 | met |
+| Tile clock slew at TT | 60 ps | 56.4 ps | tile 5 | met |
+| Tile DRC, LVS, routing, electrical | clean | clean | tile 5 | met |
+| Tile power, static drop | 0.75% | 1.82 mW | tile 5 | met |
+| Tile port register spread | 25 ps (review R7) | 52.0 ps | tile 5 | open |
+| SLVT share | at most 25% | tile 17.6%, top 9.2% | tile 5, top 4 | met |
+| Top clock tree | balanced to the tiles | lane groups 935 to 960 ps at SS; hold +3.5 ps after 2,596 buffers | top 4 | met at the tree |
+| Top routing | no overflow, no violation | 0 overflow, 0 violations | top 4 | met |
+| Top setup and hold | 0 | setup -1.30 ns on 20 scan inputs in mode func; hold -12.6 ps (157 SI endpoints at FF) | top 4 sign-off | open |
+| Top electrical | Liberty | 20 scan input buffers over slew, 4 over capacitance | top 4 sign-off | open |
+| Flat timing (own script) | clock spread 100 ps, port spread 25 ps, SRAM window 20 ps | 121.9 ps, 55.8 ps, SRAM 37 ps late | top 4 with tile 4 | open |
 | Outline 6:1 | fixed at RTL freeze | die 901 x 169 um (5.3:1) | top 2 | open |
-
-Sign-off of the tile: `signoff run signoff/mrt_tile.toml` gives SIGNOFF FAIL
-with 23 checks passed and four open (slack, clocks, electrical, rtl).
 
 ## Open items
 
-- The top's clock tree does not close hold. The tree builder balanced the
-  slices' gated branches against the tiles' Liberty insertion with long
-  delay chains, which left the top's registers 200 to 370 ps behind the
-  tiles' own; hand-hung tile pins did no better. The top needs its own
-  trunk and scan chains ordered after the tree (`runs/backend.rst`). Until
-  then the top has no routed database, no GDS and no full sign-off run, and
-  the flat timing script has run only on placed netlists.
-- The tile's open sign-off items: 6.5 ps of setup in the weighted
-  predictor, clock slew on 17 leaf pins, a tie cell that drives 734 inputs
-  (the flow needs `repair_tie_fanout` and flatter synthesis of the adders),
-  and the rtl comparison, which reports the weighted predictor's product
-  stage as different from the RTL while equivalence with the synthesized
-  netlist and the gate-level bench pass.
-- The tile is 1.9 times the requirements' estimate of 26,000 cells.
+- The top misses setup in mode `func` on the scan inputs that feed the
+  tiles, and slew and capacitance on their port buffers: the scan stitch
+  wires each port to its tile after placement's repair, and nothing
+  buffers those nets again. The flow needs `repair_design` after the
+  stitch, and the scan ports' setup timed at the functional clock.
+- Hold misses by up to 12.6 ps on scan paths between neighbouring lanes, and
+  the flat script finds the clock spread (121.9 ps), the top's port
+  register spread (55.8 ps) and a node SRAM clocked 37 ps after the tile flop
+  that drives it over their targets. The tap tree balances each group's
+  mean, not its spread, and an SRAM whose inputs a tile drives needs the
+  tile's insertion in its target.
+- The top was built on the tile of run "tile 4"; its next run takes the
+  signed-off tile of run "tile 5".
 - RTL freeze and the 6:1 outline are not declared yet.
-- CI takes about 57 minutes, over the 20 it aims at, mostly for the
+- CI takes about an hour, over the 20 minutes it aims at, mostly for the
   mutants and the tile's global placement.
 
 ## Documents
