@@ -115,11 +115,9 @@ if {$flow} {
   # checks stay, together with every path through SI.
   set_false_path -setup -from [get_ports {scan_en scan_mode}]
 
-  # Flow only: the scan ports shift at the shift mode's 10 ns, where
-  # sign-off times them, and are not closed at the functional clock. Their
-  # hold checks stay.
-  set_false_path -setup -from [mrt_ports input scan_in*]
-  set_false_path -setup -to [mrt_ports output scan_out*]
+  # The scan ports are timed at the functional clock in the flow as well:
+  # sign-off times them in mode func, where run "top 4" missed setup by
+  # 1.30 ns on the unbuffered nets from the west ports to the tiles.
 }
 
 # Core reset. core_rst_n asserts asynchronously at the synchronizer and is

@@ -3,11 +3,18 @@
 # Clock tree
 set ::env(MRT_CTS_ROOT_BUF) BUFx12f_ASAP7_75t_L
 set ::env(MRT_CTS_BUF_LIST) {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
-set ::env(MRT_CTS_CLUSTER_SIZE) 30
-set ::env(MRT_CTS_CLUSTER_DIAMETER) 60
+# Leaves of 30 sinks in 60 um slewed 137.9 ps at TT against 60 in run
+# "top 4"; the tile's 20 in 30 um slewed 56.4 ps in run "tile 5".
+set ::env(MRT_CTS_CLUSTER_SIZE) 20
+set ::env(MRT_CTS_CLUSTER_DIAMETER) 30
 
 # Repair margins in ps
-set ::env(HOLD_SLACK_MARGIN) 10
+# Hold lost 22 ps on the scan paths between lanes from global route (+9.0
+# at FF with a margin of 10) to the extracted final database (-12.6) in run
+# "top 4". A margin of 30 ran out of buffers at the clock tree (11,393, with
+# 8,125 endpoints under it), so the rest is left to the ECO stage on the
+# extracted routed database.
+set ::env(HOLD_SLACK_MARGIN) 15
 set ::env(SETUP_SLACK_MARGIN) 0
 
 # Routing

@@ -57,6 +57,14 @@ export SETUP_SLACK_MARGIN = 0
 export MRT_SLVT_MAX_PCT   = 24
 export MRT_SLVT_MARGIN_PS = 60
 
+# Repair margins, in percent of the slew and capacitance limits, and the
+# longest wire left unbuffered. Run "top 4" closed repair at global route and
+# still missed slew by 45% and capacitance by 28% on the routed nets from
+# the west ports to the tiles, 370 um long.
+export MRT_SLEW_MARGIN = 25
+export MRT_CAP_MARGIN  = 25
+export MRT_MAX_WIRE_UM = 200
+
 # Scan chains of the top's own flops, after the 48 tile chains
 export MRT_SCAN_CHAINS    = core_clk:48:4 fab_clk:52:1
 export MRT_SCAN_BAND_UM   = 10.8

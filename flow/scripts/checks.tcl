@@ -130,3 +130,22 @@ proc mrt_write_report {name lines} {
   close $file
   puts [join $lines \n]
 }
+
+# repair_design with the level's margins: MRT_SLEW_MARGIN and MRT_CAP_MARGIN
+# in percent of the limits, MRT_MAX_WIRE_UM for the longest unbuffered
+# wire. Unset, the repair runs at the limits themselves. At the top, the
+# routed nets from the west ports to the tiles came out up to 45% over the
+# estimate of global routing (run "top 4": input344/Y 0.463 ns against
+# 0.32 after detailed routing).
+proc mrt_repair_design {} {
+  set args {}
+  foreach {name flag} {MRT_SLEW_MARGIN -slew_margin MRT_CAP_MARGIN -cap_margin} {
+    if {[info exists ::env($name)] && $::env($name) ne ""} {
+      lappend args $flag $::env($name)
+    }
+  }
+  if {[info exists ::env(MRT_MAX_WIRE_UM)] && $::env(MRT_MAX_WIRE_UM) ne ""} {
+    lappend args -max_wire_length $::env(MRT_MAX_WIRE_UM)
+  }
+  repair_design {*}$args
+}

@@ -18,7 +18,7 @@ set setup_before [sta::worst_slack -max -scene slow]
 set hold_before [sta::worst_slack -min -scene fast]
 
 # Repair on the routed estimate, rerouting only what moved
-repair_design
+mrt_repair_design
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $out/${stage}_congestion_repair.rpt

@@ -18,7 +18,7 @@ foreach {cell port} [concat $::env(TIELO_CELL_AND_PORT) $::env(TIEHI_CELL_AND_PO
 }
 
 estimate_parasitics -placement
-repair_design
+mrt_repair_design
 
 detailed_placement
 estimate_parasitics -placement

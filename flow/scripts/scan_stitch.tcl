@@ -252,6 +252,15 @@ if {$tied} {
 
 global_connect
 detailed_placement
+
+# The top's chains run from the west ports to lanes up to 850 um away, so
+# their new nets are repaired before the clock tree (run "top 5" had a
+# first link of 650 um unbuffered).
+if {[info exists ::env(MRT_MAX_WIRE_UM)]} {
+  estimate_parasitics -placement
+  mrt_repair_design
+  detailed_placement
+}
 check_placement
 estimate_parasitics -placement
 

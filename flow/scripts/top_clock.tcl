@@ -65,7 +65,7 @@ proc mrt_segment {block master name input_net x0 y0 x1 y1 spacing} {
   for {set step 1} {$step <= $count} {incr step} {
     set x [expr {$x0 + ($x1 - $x0) * $step / double($count)}]
     set y [expr {$y0 + ($y1 - $y0) * $step / double($count)}]
-    set output [mrt_new_clock_net $block ${name}_$step]
+    set output [mrt_new_clock_net $block ${name}_${step}_net]
     mrt_new_buffer $block $master ${name}_$step $x $y $net $output
     set net $output
   }
@@ -357,7 +357,7 @@ proc mrt_balance_roots {block groups} {
         set net [$iterm getNet]
         set name clkdelay_${added}
         incr added
-        set delayed [mrt_new_clock_net $block $name]
+        set delayed [mrt_new_clock_net $block ${name}_net]
         $iterm disconnect
         # side by side to the left of the instance, so that legalization
         # moves them little
