@@ -57,5 +57,9 @@ The static drop budget of 2.5% per rail is shared between the levels: 0.75%
 inside a tile, from its M5 power pins to its cells, and 1.75% in the top,
 from these bumps to the tile pins, the SRAMs and the top's own cells. The
 project's IR report (``make report-ir``) feeds the top at exactly these
-points. If the SoC feeds the block from its own grid instead, its straps
+points. Sign-off's static drop check takes each bump as points every 2 um
+along its strap under its 25 um pad, which ``flow/power/bump_sources.py``
+writes into the top's sign-off configuration. One point a bump would push
+the current of a whole pad through a single via stack of the thin M9, and
+read 6.7% where the pads read 1.7% on run "top 4". If the SoC feeds the block from its own grid instead, its straps
 must land on the M9 straps at least as densely as this grid does.
