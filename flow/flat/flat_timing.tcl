@@ -183,6 +183,28 @@ if {[llength $misses]} {
 if {$parasitics} {
   set_propagated_clock [all_clocks]
 }
+
+# OpenSTA passes no rising edge through an ICG whose SE is held at 1, so in
+# mode shift every register behind a clock gate had no clock. scan_en is
+# therefore held at the scan flops' SE pins only, and the gates' SE pins
+# stay free, where a gate passes the clock as it does in mode func.
+if {$signoff_mode eq "shift"} {
+  unset_case_analysis [get_ports scan_en]
+  set held 0
+  set gates 0
+  foreach pin [get_pins -hierarchical */SE] {
+    if {[string match ICG* [[[$pin instance] cell] name]]} {
+      incr gates
+      continue
+    }
+    set_case_analysis 1 $pin
+    incr held
+  }
+  if {!$held || !$gates} {
+    stop constraints "scan enable held at $held flop pins, $gates clock gates left free"
+  }
+  puts "scan enable held at $held flop pins, $gates clock gates left free"
+}
 step constraints
 
 # Setup and hold
