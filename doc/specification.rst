@@ -624,8 +624,42 @@ that the requirements estimate.
    * - Die
      - 901 x 169 um, four pairs and the 30 um west strip (5.3:1)
 
-The outline is fixed at RTL freeze, from the frozen tile's area at 58%
-utilization, and is not fixed yet.
+RTL freeze and outline
+~~~~~~~~~~~~~~~~~~~~~~
+
+The RTL is frozen at the ``rtl/`` of commit 432ac3f, the RTL of runs
+"tile 5" and "top 4". From here on a change to the design is an ECO on the
+routed database.
+
+The outline is derived from the frozen tile. Its scan netlist has
+6,301.3 um2 of cells at the floorplan stage of run "tile 5", so at 58%
+utilization the tile's core is 10,864 um2. The tile's die is its core plus
+0.54 um on each side. Across the top, the die width W and height H are
+
+- W = 1.08 + 30 + 3 x 1 + 4 x (3 x 16.72 + 2 w + 4 x 6)
+- H = 1.08 + h + 2 x 6
+
+for a tile die of w x h um: the core margins, the west strip, three gaps
+of 1 um between pairs, and in each pair three SRAM columns, two tiles and
+four channels, over a tile with a 6 um strip north and south. Setting
+W = 6 H with (w - 1.08)(h - 1.08) = 10,864 and rounding the core to the
+site and row grid gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Size at RTL freeze
+   * - Tile core
+     - 75.816 x 143.37 um (height over width 1.891)
+   * - Tile
+     - 76.896 x 144.45 um
+   * - Die
+     - 945.918 x 157.68 um, 149,152 um2 (6.00:1)
+
+The runs so far were built on the trial outline above (a tile of height
+over width 2.2 and a die of 901 x 169 um). The next tile run takes the
+frozen outline.
 
 A tile is tall and narrow. ``ctx`` and ``res`` pins lie on its north edge
 under their top ports, ``smp`` pins and ``core_clk`` on its south edge,

@@ -1,28 +1,37 @@
-# CI steps, in order; each is a plain command whose exit code decides
+# CI steps in two lanes that run side by side; each step is a plain command
+# whose exit code decides. The flow lane takes 8 threads and the mutants 6.
 
-# reference model and its generated cases
-step model make model-test
-step cases bash -c 'rm -rf build/ci/cases && python3 model/gen_cases.py --output build/ci/cases && diff -r build/ci/cases tests/cases'
+lane_flow() {
+  # the tile's flow through global placement, with its own structural checks
+  step tile-global-place make tile-global-place
+  step tile-early signoff run signoff/mrt_tile.toml --early build/mrt_tile/3_1_global_place.odb --out build/signoff/ci_tile_early
+  step floorplan-targets make tile-check-floorplan
+  step floorplan-check-fails make check-floorplan-test
 
-# unit tests
-step unit-wp make unit-wp
-step unit-tile make unit-tile
-step unit-top make unit-top
+  # the top's synthesis and its early checks
+  step top-synth make top-synth
+  step top-early signoff run signoff/mrt_top.toml --early build/mrt_top/1_synth.v --out build/signoff/ci_top_early
+}
 
-# four-state reset simulation of both levels, and its bad-input test
-step reset-x make reset-x
-step reset-x-test make reset-x-test
+lane_checks() {
+  # reference model and its generated cases
+  step model make model-test
+  step cases bash -c 'rm -rf build/ci/cases && python3 model/gen_cases.py --output build/ci/cases && diff -r build/ci/cases tests/cases'
 
-# sign-off: sources, testbench and mutants at both levels
-step signoff-tile-bench signoff run signoff/mrt_tile.toml --only lock,design,bench --out build/signoff/ci_tile_bench
-step signoff-top-bench signoff run signoff/mrt_top.toml --only lock,design,bench --out build/signoff/ci_top_bench
-step signoff-tile-mutants signoff run signoff/mrt_tile.toml --only mutants -j 6 --out build/signoff/ci_tile_mutants
-step signoff-top-mutants signoff run signoff/mrt_top.toml --only mutants -j 6 --out build/signoff/ci_top_mutants
+  # unit tests
+  step unit-wp make unit-wp
+  step unit-tile make unit-tile
+  step unit-top make unit-top
 
-# the tile's flow through global placement, with its own structural checks
-step tile-global-place make tile-global-place
-step tile-early signoff run signoff/mrt_tile.toml --early build/mrt_tile/3_1_global_place.odb --out build/signoff/ci_tile_early
-step top-synth make top-synth
-step top-early signoff run signoff/mrt_top.toml --early build/mrt_top/1_synth.v --out build/signoff/ci_top_early
-step floorplan-targets make tile-check-floorplan
-step floorplan-check-fails make check-floorplan-test
+  # four-state reset simulation of both levels, and its bad-input test
+  step reset-x make reset-x
+  step reset-x-test make reset-x-test
+
+  # sign-off: sources, testbench and, from RTL freeze on, coverage
+  step signoff-tile-bench signoff run signoff/mrt_tile.toml --only lock,design,bench,coverage --out build/signoff/ci_tile_bench
+  step signoff-top-bench signoff run signoff/mrt_top.toml --only lock,design,bench,coverage --out build/signoff/ci_top_bench
+
+  # mutants at both levels
+  step signoff-tile-mutants signoff run signoff/mrt_tile.toml --only mutants -j 6 --out build/signoff/ci_tile_mutants
+  step signoff-top-mutants signoff run signoff/mrt_top.toml --only mutants -j 6 --out build/signoff/ci_top_mutants
+}
