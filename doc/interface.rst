@@ -166,7 +166,13 @@ release the first accepted residual must answer a context issued after the
 release, and an orphan residual from before the reset is dropped with
 ``PROTOCOL_ERROR``. The core domain leaves reset four ``core_clk`` edges
 after ``core_rst_n`` rises (two synchronizer stages and two plain
-register stages), and a tile one edge later.
+register stages), and a tile one edge later. This holds for a reset that
+is low on a single ``core_clk`` edge and for every reset in a run, so a
+lane's ports open no earlier than the fifth edge after ``core_rst_n``
+rises. ``core_rst_n`` must stay low across at least one rising edge of
+``core_clk``. A shorter pulse closes the ports but is not seen by the core
+domain's registers, and a lane's ``res_ready`` can then rise for one cycle
+while the core domain enters reset.
 
 ``fab_rst_n`` resets the AHB slave. It must arrive within 500 ps after the
 rising edge of ``fab_clk``, because it also forces ``ahb_hreadyout`` high

@@ -535,9 +535,11 @@ Reset
 
 ``core_rst_n`` is asserted asynchronously and released through a
 two-stage synchronizer, ``mrt_reset_sync``, whose output is bypassed by
-``scan_mode``. The synchronizer's output only gates the lane outputs at
-the top's ports and feeds two plain registers, and every synchronous
-register of the core domain takes its reset from the second of them. A
+``scan_mode``. The synchronizer's output feeds two plain registers, and
+every synchronous register of the core domain takes its reset from the
+second of them. Each lane closes its ports through its own copy of
+``mrt_reset_sync``, placed beside the lane's ports, and every copy opens on
+the second ``core_clk`` edge after ``core_rst_n`` rises, on every reset. A
 reset that asserts close to an edge therefore reaches the core logic only
 as a clean synchronous signal, two cycles later, while the ports are
 already closed. Each tile registers its ``core_rst_n`` at the pin and

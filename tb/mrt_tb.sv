@@ -360,6 +360,7 @@ module mrt_tb;
   int unsigned lane_random [LANES] = '{default: 1};
   int          smp_stall_left [LANES] = '{default: 0};
   int          tail_keep [LANES] = '{default: 0};
+  int          open_edge [LANES] = '{default: -1};
 
   logic [LANES-1:0]     ctx_ready_next = '1;
   logic [LANES-1:0]     res_valid_next = '0;
@@ -394,6 +395,12 @@ module mrt_tb;
     if (closed && (c_valid !== 1'b0 || r_ready !== 1'b0 || s_valid !== 1'b0))
       fail($sformatf("lane %0d: ctx_valid %b res_ready %b smp_valid %b while the core domain is in reset",
                      lane, c_valid, r_ready, s_valid));
+
+    // edge after the last core reset's release on which res_ready opened
+    if (in_reset)
+      open_edge[lane] = -1;
+    else if (open_edge[lane] < 0 && r_ready === 1'b1)
+      open_edge[lane] = core_edges_high - 1;
 
     // valid and data hold until the transfer
     if (!in_reset && ctx_held[lane] && (c_valid !== 1'b1 || c_data !== ctx_held_data[lane]))
@@ -1505,9 +1512,58 @@ module mrt_tb;
     node_check(4, 250, {32'h80FA_0000 + 32'(round), 32'h0}, "high half alone after core reset");
   endtask
 
+  // Core resets that span one or two core_clk edges, in mid-traffic. Even a
+  // reset seen on a single edge must keep every lane closed until its tile
+  // leaves reset, five edges after the release, and that holds on every
+  // reset of a run, not only the first.
+  int short_reset_edges [3] = '{1, 2, 1};
+
+  task automatic core_short_resets();
+    foreach (short_reset_edges[index]) begin
+      int edges = short_reset_edges[index];
+      string opened = "";
+
+      core_round_traffic();
+      while (smp_count[LANES - 1] <= 20)
+        @(posedge core_clk);
+      @(posedge core_clk);
+      #(DRIVE_NS);
+      core_reset_assert(0.3);
+      repeat (edges) @(posedge core_clk);
+      #(period_ns / 2.0);
+      core_rst_n = 1'b1;
+      $display("short core reset %0d: low on %0d core_clk edge(s), released mid-cycle", index, edges);
+
+      // release latency of each lane, seen at res_ready
+      for (int lane = 0; lane < LANES; lane++)
+        orphan_inject(lane);
+      for (int lane = 0; lane < LANES; lane++)
+        while (orphan_offer[lane])
+          @(posedge core_clk);
+      for (int lane = 0; lane < LANES; lane++) begin
+        opened = {opened, $sformatf(" %0d", open_edge[lane])};
+        if (open_edge[lane] < 5)
+          fail($sformatf("lane %0d: res_ready opened %0d edges after a %0d-edge core reset, before the tile left reset",
+                         lane, open_edge[lane], edges));
+        else if (open_edge[lane] != open_edge[0])
+          fail($sformatf("lane %0d: res_ready opened %0d edges after the release, lane 0 after %0d", lane,
+                         open_edge[lane], open_edge[0]));
+      end
+      $display("short core reset %0d: res_ready of lanes 0 to 7 opened after edges%s", index, opened);
+
+      // orphans are dropped with PROTOCOL_ERROR
+      repeat (8) @(posedge fab_clk);
+      for (int lane = 0; lane < LANES; lane++) begin
+        reg_check(lane, REG_STATUS, PROTOCOL_ERROR, "STATUS after a short core reset and an orphan");
+        reg_write(lane, REG_STATUS, CLEAR_ALL);
+      end
+    end
+  endtask
+
   task automatic test_core_reset();
     for (int round = 0; round < 4; round++)
       core_round(round);
+    core_short_resets();
 
     // new groups run correctly
     for (int lane = 0; lane < LANES; lane++)

@@ -12,11 +12,13 @@ REPLAY_VERILATOR_FLAGS := --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-
 
 # Mutants that only the four-state reset check can see, each with the level
 # at which it is checked and the instance whose gate must miss its edge
-REPLAY_RESET_MUTANTS := error_gate_reset response_gate_reset
+REPLAY_RESET_MUTANTS := error_gate_reset response_gate_reset response_gate_reset_input
 REPLAY_RESET_LEVEL_error_gate_reset := mrt_tile
 REPLAY_RESET_MISS_error_gate_reset := u_reconstruct\.u_error_gate\.u_icg\.probe_ENA passed no clock edge
 REPLAY_RESET_LEVEL_response_gate_reset := mrt_top
 REPLAY_RESET_MISS_response_gate_reset := u_cfg_bridge\.u_rsp_gate\.u_icg\.probe_ENA passed no clock edge
+REPLAY_RESET_LEVEL_response_gate_reset_input := mrt_top
+REPLAY_RESET_MISS_response_gate_reset_input := u_cfg_bridge\.u_rsp_gate\.u_icg\.probe_ENA passed no clock edge
 
 REPLAY_RESET_RUNS := $(addprefix mutants-replay-reset-,$(REPLAY_RESET_MUTANTS))
 
@@ -39,8 +41,11 @@ $(REPLAY_BENCH): $(wildcard rtl/*.sv) tb/mrt_tb.sv tb/mutants/survivors.py tests
 	  > $(REPLAY_DIR)/build.log 2>&1 \
 	  || { grep -m 5 '%Error' $(REPLAY_DIR)/build.log; echo "mutant replay FAIL: bench build"; exit 1; }
 
+# REPLAY_NAMES narrows the bench replay to some mutants (survivors.py list).
+REPLAY_NAMES ?=
+
 mutants-replay-bench: $(REPLAY_BENCH)
-	python3 tb/mutants/survivors.py run $(REPLAY_DIR) $(REPLAY_BENCH)
+	python3 tb/mutants/survivors.py run $(REPLAY_DIR) $(REPLAY_BENCH) $(REPLAY_NAMES)
 
 # The reset-x models come from tb/reset_x.mk.
 $(REPLAY_RESET_RUNS): mutants-replay-reset-%: $(RESET_X_MODEL_FILES)

@@ -41,7 +41,7 @@ sign-off ran at commit 9a7d43d. `runs/` has each run's record.
 | Interval per further level | +4 cycles | +4 (depth 6: 33, depth 8: 41) | `+test=deep` | met |
 | Bit-exact against the model | all cases | 46 groups, 11 runs pass | `make sim`, `signoff --only bench` | met |
 | Coverage | 90% lines and branches | met at both levels | tile 5, top 4 sign-off | met |
-| Mutants caught | 85% of 30, 70% of 20 | tile 100% and 90%, top 86.7% and 90% | `signoff --only mutants` | met, survivors listed |
+| Mutants caught | 85% of 30, 70% of 20 | tile 100% and 90%, top 90% and 95% | `signoff --only mutants` | met, survivors listed |
 | Four-state reset simulation | no unknown control output | 44 tile and 391 top signals known | `make reset-x` | met |
 | Scan shift through every chain | every chain whole | 6 tile chains, 53 top chains | `make scan-shift-tile`, `scan-shift-top` (stitched netlists) | met |
 | Tile cells | about 26,000 (ceiling 52,000) | 50,347 routed | tile 5 | over the estimate |
@@ -100,12 +100,14 @@ The test command, which `.ci/run` calls on a clean checkout:
 
     make ci
 
-It runs the model's self-tests, regenerates the test cases and compares them
-with the committed ones, the unit tests, the four-state reset simulation and its bad-input test, `signoff run --only
-lock,design,bench` and the mutants at both levels, the tile's flow through
-global placement with its structural checks, `signoff run --early` on the
-placed tile and on the top's synthesized netlist, and the floorplan and scan
-target check. It ends with a line `N passed, N failed`.
+It runs two lanes side by side. One takes the model's self-tests, the
+regenerated test cases against the committed ones, the unit tests, the
+four-state reset simulation and its bad-input test, `signoff run --only
+lock,design,bench,coverage` and the mutants at both levels. The other takes
+the tile's flow through global placement with its structural checks,
+`signoff run --early` on the placed tile and on the top's synthesized
+netlist, and the floorplan and scan target check. It ends with a line
+`N passed, N failed`.
 
 Other targets:
 
