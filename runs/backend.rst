@@ -285,3 +285,62 @@ repair buffered; hold of -12.6 ps on SI paths between lanes 6 and 7; clock
 slew of 137.9 ps on 200 leaf pins; the static drop at the east edge (6.7%);
 and levels, since the tile inside is that of run tile 4. Each stands in
 ``signoff/pending`` with its figure, together with the flat timing figures.
+
+Top run 5
+---------
+
+Run "top 5" (scripts of commit 631ae5e) is the first top built on the
+signed-off tile of run "tile 5". It takes the fixes that run top 4's
+sign-off asked for:
+
+- The scan ports are timed at the functional clock in the flow as well, and
+  repair runs with 25% margins on slew and capacitance and a longest
+  unbuffered wire of 200 um. The top's own chains are repaired right after
+  the stitch.
+- The lanes' clock leaves hold 20 sinks in 30 um, as in the tile, in place
+  of 30 in 60 um.
+- The top's own clock nets are named apart from their buffers.
+
+A first attempt with a hold margin of 30 ps ran out of buffers at the clock
+tree (11,393 inserted, 8,125 endpoints under the margin) and was stopped.
+With a margin of 15 ps the tree stage still reached the buffer limit, and
+global route then closed hold with 2,455 more:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup WNS (ps)
+     - Hold WNS (ps)
+     - Notes
+   * - clock tree, before repair
+     -
+     - -75.3
+     - lane groups 971 to 998 ps at SS, 735 delay buffers
+   * - clock tree
+     - -93.4
+     - -38.2
+     - hold repair stopped at the limit of 30% of the cells
+   * - global route
+     - -75.5
+     - +12.7
+     - no overflow; -394.9 and -101.3 before repair
+   * - detailed route
+     -
+     -
+     - 0 violations, 68 minutes on 8 threads
+   * - final, extracted
+     - -44.6
+     - -6.7
+     - 34,912 cells, 4,329 um2, SLVT 8.3%
+
+The setup misses are the scan ports of lane 7's tile chains, 850 um from
+the west edge: the tile's own clock-to-``scan_out`` arc is 528 ps, and the
+repeated wire to the port takes another 600 ps. The hold misses at FF are
+the node SRAMs' data inputs in lanes 1, 5 and 7.
+
+The clock tree's spread is the main weakness. At FF the top's registers of
+one lane arrive over about 90 ps (lane 5: 617 to 706 ps with the tree's
+estimate), with group means balanced at SS within 27 ps but 32 ps apart at
+FF, and single gated groups spreading over up to 64 ps (the pair 3 request
+gate). That is what costs thousands of hold buffers on the SI paths.
