@@ -142,6 +142,16 @@ records below the table give causes and fixes.
      - 0
      - 30,088 own
      -
+   * - top 5: on the tile 5 views, scan ports timed, 20-sink leaves
+     - 432ac3f (tile 5 inside)
+     - GDS, full sign-off
+     - -49.6 (sign-off, SS, lane 7 scan ports)
+     - -0.07
+     - -15.6 (sign-off, FF)
+     - 0
+     - 0
+     - 34,912 own
+     - 4,329 own
 
 Records: ``tile_first_synthesis.rst`` (cell count and window depth),
 ``placement.rst`` (both levels' placement runs) and ``backend.rst`` (scan,

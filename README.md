@@ -16,10 +16,11 @@ AHB-Lite slave for trees and group headers. The kit is ASAP7, with
 The tile after routing (run "tile 5" in `runs/runs.rst`): the reconstruct
 unit under the north edge, the window file in the middle with the weighted
 predictor around it, the walker by the node pins on the east edge. The
-routed top (run "top 4", built on the tile of run "tile 4") is in
-`runs/mrt_top_routed.png`: the eight tiles in mirrored pairs with their row
-and node SRAMs, the feeders beside the SRAMs and the AHB slave in the west
-strip.
+routed top (run "top 5", built on the tile of run "tile 5") is below: the
+eight tiles in mirrored pairs with their row and node SRAMs, the feeders
+beside the SRAMs and the AHB slave in the west strip.
+
+![Top routed: tiles (grey), row SRAMs (green), node SRAMs (blue), feeders and slices (orange), AHB slave (pink)](runs/mrt_top_routed.png)
 
 The tile is **signed off**: `signoff run signoff/mrt_tile.toml` gives
 SIGNOFF PASS on run "tile 5" (27 checks pass, the rest not applicable). The
@@ -28,19 +29,18 @@ stands in `signoff/pending` with its figure.
 
 ## Targets and results
 
-Figures come from the runs named. Run "tile 5" is commit 432ac3f's RTL, and
-its sign-off ran at commit 80cb317. Run "top 4" is the same RTL with the
-tile of run "tile 4" inside (the tile's RTL before the weighted predictor's
-high row lost its two zero bits, which is proved equal), built by the
-scripts of commit d0abbf7 and a final stage of commit 9a7d43d; its
-sign-off ran at commit 9a7d43d. `runs/` has each run's record.
+Figures come from the runs named. The RTL is frozen at commit 432ac3f's
+`rtl/`. Run "tile 5" is that RTL, and its sign-off ran at commit 80cb317.
+Run "top 5" is the same RTL with the tile of run "tile 5" inside, built by
+the scripts of commit 631ae5e; its sign-off ran at commit d199c06. `runs/` has each
+run's record.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
 | Sample interval, depth-4 trees | 28 cycles | 25 (every lane) | testbench `+test=workload` | met |
 | Interval per further level | +4 cycles | +4 (depth 6: 33, depth 8: 41) | `+test=deep` | met |
 | Bit-exact against the model | all cases | 46 groups, 11 runs pass | `make sim`, `signoff --only bench` | met |
-| Coverage | 90% lines and branches | met at both levels | tile 5, top 4 sign-off | met |
+| Coverage | 90% lines and branches | met at both levels | tile 5, top 5 sign-off | met |
 | Mutants caught | 85% of 30, 70% of 20 | tile 100% and 90%, top 90% and 95% | `signoff --only mutants` | met, survivors listed |
 | Four-state reset simulation | no unknown control output | 44 tile and 391 top signals known | `make reset-x` | met |
 | Scan shift through every chain | every chain whole | 6 tile chains, 53 top chains | `make scan-shift-tile`, `scan-shift-top` (stitched netlists) | met |
@@ -50,32 +50,36 @@ sign-off ran at commit 9a7d43d. `runs/` has each run's record.
 | Tile DRC, LVS, routing, electrical | clean | clean | tile 5 | met |
 | Tile power, static drop | 0.75% | 1.82 mW | tile 5 | met |
 | Tile port register spread | 25 ps (review R7) | 52.0 ps | tile 5 | open |
-| SLVT share | at most 25% | tile 17.6%, top 9.2% | tile 5, top 4 | met |
-| Top clock tree | balanced to the tiles | lane groups 935 to 960 ps at SS; hold +3.5 ps after 2,596 buffers | top 4 | met at the tree |
-| Top routing | no overflow, no violation | 0 overflow, 0 violations | top 4 | met |
-| Top setup and hold | 0 | setup -1.30 ns on 20 scan inputs in mode func; hold -12.6 ps (157 SI endpoints at FF) | top 4 sign-off | open |
-| Top electrical | Liberty | 20 scan input buffers over slew, 4 over capacitance | top 4 sign-off | open |
-| Flat timing (own script) | clock spread 100 ps, port spread 25 ps, SRAM window 20 ps | 121.9 ps, 55.8 ps, SRAM 37 ps late | top 4 with tile 4 | open |
-| Outline 6:1 | fixed at RTL freeze | die 901 x 169 um (5.3:1) | top 2 | open |
+| SLVT share | at most 25% | tile 17.6%, top 8.3% (flow report) | tile 5, top 5 | met |
+| Top clock tree | balanced to the tiles | lane groups 971 to 998 ps at SS | top 5 | met at the group means |
+| Top routing, DRC, LVS | no overflow, no violation, clean | 0 overflow, 0 violations, DRC and LVS pass | top 5 sign-off | met |
+| Top setup and hold | 0 | setup -49.6 ps on lane 7's scan ports in mode func; hold -15.6 ps at FF (155 endpoints) | top 5 sign-off | open |
+| Top electrical | Liberty | 30 pins over slew at SS, worst 0.399 ns against 0.32 | top 5 sign-off | open |
+| Top clock slew, port skew | 60 ps at TT, 55.6 ps | 325.1 ps on 274 pins, 67.6 ps | top 5 sign-off | open |
+| Top static drop | 1.75% | VDD 1.83%, VSS within | top 5 sign-off | open |
+| Flat timing (own script) | clock spread 100 ps, port spread 25 ps, SRAM window 20 ps | 182.5 ps, 79.1 ps, SRAM 100.7 ps | top 5 with tile 5 | open |
+| Outline 6:1 | fixed at RTL freeze | derived: die 945.918 x 157.68 um (149,152 um2); the runs use the trial 901 x 169 um | RTL freeze | derived, not built |
 
 ## Open items
 
-- The top misses setup in mode `func` on the scan inputs that feed the
-  tiles, and slew and capacitance on their port buffers: the scan stitch
-  wires each port to its tile after placement's repair, and nothing
-  buffers those nets again. The flow needs `repair_design` after the
-  stitch, and the scan ports' setup timed at the functional clock.
-- Hold misses by up to 12.6 ps on scan paths between neighbouring lanes, and
-  the flat script finds the clock spread (121.9 ps), the top's port
-  register spread (55.8 ps) and a node SRAM clocked 37 ps after the tile flop
-  that drives it over their targets. The tap tree balances each group's
-  mean, not its spread, and an SRAM whose inputs a tile drives needs the
-  tile's insertion in its target.
-- The top was built on the tile of run "tile 4"; its next run takes the
-  signed-off tile of run "tile 5".
-- RTL freeze and the 6:1 outline are not declared yet.
-- CI takes about an hour, over the 20 minutes it aims at, mostly for the
-  mutants and the tile's global placement.
+- The top's lane clock trees: the builder put a lane's leaf buffers in one
+  column at its root and ran leaf wires of up to 80 um to the feeders in
+  the SRAM channels (clock slew 325 ps), and registers of one lane arrive
+  over about 90 ps at FF. That costs thousands of hold buffers, the clock
+  spread of flat timing (182.5 ps) and the port skew. The next run moves
+  each leaf buffer to the centre of its sinks before the balance.
+- Hold misses of up to 15.6 ps at FF on port inputs into the tiles and the
+  node SRAMs' inputs: no hold repair runs after global route. A post-route
+  ECO stage is being written and is not in the flow.
+- Setup of -49.6 ps on lane 7's scan ports in mode func, which the
+  architecture uses only in mode shift.
+- The static drop of 1.83% at the east edge's row SRAM, 32 um beyond the
+  last bump column.
+- The tile's port register spread of 52.0 ps against the review's 25 ps.
+- The runs use the trial outline. The frozen outline (die 945.918 x
+  157.68 um) needs a new tile and top run.
+- CI runs in two lanes side by side; it took about 45 minutes in one lane
+  before.
 
 ## Documents
 
