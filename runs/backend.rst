@@ -344,3 +344,53 @@ one lane arrive over about 90 ps (lane 5: 617 to 706 ps with the tree's
 estimate), with group means balanced at SS within 27 ps but 32 ps apart at
 FF, and single gated groups spreading over up to 64 ps (the pair 3 request
 gate). That is what costs thousands of hold buffers on the SI paths.
+
+The full sign-off of run top 5 (``signoff run signoff/mrt_top.toml
+--record`` at commit d199c06) passed 23 checks, DRC, LVS, routing, grid,
+levels (the tile inside is the signed-off one), rtl, equiv, gatesim, bench,
+coverage, mutants and power (97.8 mW) among them. It failed four on the
+design, each in ``signoff/pending``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Run top 4
+     - Run top 5
+   * - slack, setup (func, SS)
+     - -1,297 ps (20 scan inputs)
+     - -49.6 ps (lane 7's scan ports, 2 endpoints)
+   * - slack, hold (FF)
+     - -12.6 ps (157 endpoints)
+     - -15.6 ps (155 endpoints, port inputs into tiles)
+   * - electrical, slew (SS)
+     - 20 pins, 0.463 ns
+     - 30 pins, 0.399 ns
+   * - electrical, capacitance
+     - 4 pins, 118.4 fF
+     - none
+   * - clocks, slew (TT)
+     - 137.9 ps, 200 pins
+     - 325.1 ps, 274 pins
+   * - clocks, port skew (SS)
+     - 56.9 ps
+     - 67.6 ps
+   * - ir, VDD
+     - 6.66% (one point a bump), 1.68% (pads)
+     - 1.83%
+
+The structure and crossings checks failed only on pending rows that
+nothing failed under any more (the entries added after run top 4 hold), and
+those rows are gone. The clock slew got worse with the smaller leaves: the
+builder left a lane's leaf buffers in one column at its root, so leaf
+wires of up to 80 um reach the feeders in the SRAM channels. The same
+trees give flat timing a clock spread of 182.5 ps (121.9 ps in run top 4).
+
+Flat timing (``make flat-timing`` on sign-off's netlists and SPEF) now runs
+all four sessions and fails 44 of 60 figures. Mode shift had stopped in run
+top 4, because OpenSTA passes no edge through an ICG whose SE is held at 1.
+The script now holds ``scan_en`` at the flops' SE pins only.
+
+Not done in this run: a post-route ECO for the last hold and slew misses,
+and the move of leaf buffers to their sinks. Both need another pass through
+detailed routing.

@@ -1,20 +1,4 @@
 name,figure,value
-mrt_top,bench_power_from_ns,15945
-mrt_top,bench_power_to_ns,36888
-mrt_top,bench_sample_interval,25
-mrt_top,cell_area_um2,3855.1
-mrt_top,core_area_um2,150888
-mrt_top,die_area_um2,152042
-mrt_top,excepted_endpoints,488
-mrt_top,exceptions,10
-mrt_top,hold_slack_ns,-0.014234
-mrt_top,max_delays_ns,11.111
-mrt_top,period_ns,1.111
-mrt_top,power_mw,97.9516
-mrt_top,setup_slack_ns,-1.29712
-mrt_top,synth_cells,17102
-mrt_top,timed_endpoints,27919
-mrt_top,wire_length_um,394122
 mrt_tile,bench_power_from_ns,15945
 mrt_tile,bench_power_to_ns,36888
 mrt_tile,bench_sample_interval,25
@@ -30,3 +14,19 @@ mrt_tile,setup_slack_ns,0.014264
 mrt_tile,synth_cells,48740
 mrt_tile,timed_endpoints,17550
 mrt_tile,wire_length_um,272820
+mrt_top,bench_power_from_ns,15945
+mrt_top,bench_power_to_ns,36888
+mrt_top,bench_sample_interval,25
+mrt_top,cell_area_um2,4328.89
+mrt_top,core_area_um2,151276
+mrt_top,die_area_um2,152431
+mrt_top,excepted_endpoints,488
+mrt_top,exceptions,10
+mrt_top,hold_slack_ns,-0.015583
+mrt_top,max_delays_ns,11.111
+mrt_top,period_ns,1.111
+mrt_top,power_mw,97.8312
+mrt_top,setup_slack_ns,-0.049636
+mrt_top,synth_cells,17102
+mrt_top,timed_endpoints,27919
+mrt_top,wire_length_um,423949
