@@ -24,8 +24,10 @@ beside the SRAMs and the AHB slave in the west strip.
 
 The tile is **signed off**: `signoff run signoff/mrt_tile.toml` gives
 SIGNOFF PASS on run "tile 5" (27 checks pass, the rest not applicable). The
-top is **not signed off**. The state of every target is below; what is open
-stands in `signoff/pending` with its figure.
+top is **not signed off**: its full sign-off on run "top 5" gives SIGNOFF
+FAIL, with 23 checks passing (DRC, LVS and levels among them) and slack,
+electrical, clocks and ir open. The state of every target is below; what is
+open stands in `signoff/pending` with its figure.
 
 ## Targets and results
 
