@@ -394,3 +394,11 @@ The script now holds ``scan_en`` at the flops' SE pins only.
 Not done in this run: a post-route ECO for the last hold and slew misses,
 and the move of leaf buffers to their sinks. Both need another pass through
 detailed routing.
+
+The own reports on the routed databases (``make reports
+REPORT_STAGE=6_final``, tile 5 and top 5): SLVT 17.62% in the tile and
+8.33% at the top, tile utilization 60.1%, the top's 16 channels 5.958 to
+6.050 um and the west strip 30.0 um, the window file's 8,639 cells with
+561.8 ps of read-path slack at SS. The IR estimate, which drives every
+input at an activity of 0.2, fails at both levels (tile 5.10%, top 19.7%,
+for 1,283 mW at the top against the workload's 97.8 mW).
