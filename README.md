@@ -72,7 +72,8 @@ run's record.
   each leaf buffer to the centre of its sinks before the balance.
 - Hold misses of up to 15.6 ps at FF on port inputs into the tiles and the
   node SRAMs' inputs: no hold repair runs after global route. A post-route
-  ECO stage is being written and is not in the flow.
+  ECO stage (`flow/scripts/eco.tcl`) is written but not in the flow, and no
+  test run of it on run "top 4" has finished its detailed route yet.
 - Setup of -49.6 ps on lane 7's scan ports in mode func, which the
   architecture uses only in mode shift.
 - The static drop of 1.83% at the east edge's row SRAM, 32 um beyond the
