@@ -29,3 +29,8 @@ uncertainty_ns = [0.008, 0.030]
 [[goal]]
 figure = "bench_sample_interval"
 max = 28
+
+# the tile outline fixed at RTL freeze, from 58% utilization: 76.896 x 144.45 um
+[[goal]]
+figure = "die_area_um2"
+max = 11108

@@ -81,3 +81,8 @@ load_ff = 10.0
 [[goal]]
 figure = "bench_sample_interval"
 max = 28
+
+# the 6:1 outline fixed at RTL freeze: 945.918 x 157.68 um
+[[goal]]
+figure = "die_area_um2"
+max = 149153
