@@ -56,9 +56,8 @@ the first bump of column 1 is ``VSS`` at (71.94, 28.84).
 
 The static drop budget of 2.5% per rail is shared between the levels: 0.75%
 inside a tile, from its M5 power pins to its cells, and 1.75% in the top,
-from these bumps to the tile pins, the SRAMs and the top's own cells. The
-project's IR report (``make report-ir``) feeds the top at exactly these
-points. Sign-off's static drop check takes each bump as points every 2 um
+from these bumps to the tile pins, the SRAMs and the top's own cells.
+Sign-off's static drop check takes each bump as points every 2 um
 along its strap under its 25 um pad, which ``flow/power/bump_sources.py``
 writes into the top's sign-off configuration. One point a bump would push
 the current of a whole pad through a single via stack of the thin M9, and

@@ -1,7 +1,7 @@
 # Physical reports of a placed or routed database. Include after flow.mk.
 #
 #   make report-slvt LEVEL=top
-#   make report-ir DB=build/mrt_tile/6_final.odb
+#   make report-window DB=build/mrt_tile/6_final.odb
 #   make reports REPORT_STAGE=6_final
 
 REPORT_DIR     = $(MRT_BUILD)/reports
@@ -17,14 +17,6 @@ REPORT_CONFIG ?= $(MRT_FLOW_DIR)/mrt_$(LEVEL)/config.mk
 REPORT_STEM    = $(LEVEL)_$(basename $(notdir $(DB)))
 REPORT_SPEF   ?= $(wildcard $(DB:.odb=.spef))
 REPORT_CLOCKS_BUILT = $(if $(filter 1_% 2_% 3_%,$(notdir $(DB))),0,1)
-
-# The tile's total power, written by its IR report and read by the top's
-REPORT_TILE_POWER = $(REPORT_DIR)/tile_$(basename $(notdir $(DB)))_power.txt
-
-# Bumps of the top, as given in the Integration notes, section "Power feed points"
-MRT_BUMP_PITCH_UM ?= 50
-MRT_BUMP_ROW_UM   ?= 28.84
-MRT_BUMP_SIZE_UM  ?= 25
 
 REPORT_LOAD_ENV = MRT_ROOT=$(MRT_ROOT) MRT_OUT=$(REPORT_DIR) MRT_FLOW=1 MRT_INPUT=$(DB) \
   MRT_STAGE=$(REPORT_STEM) MRT_CLOCKS_BUILT=$(REPORT_CLOCKS_BUILT) MRT_SPEF=$(REPORT_SPEF) \
@@ -55,7 +47,7 @@ define mrt_report
 	exit 1
 endef
 
-.PHONY: report-slvt report-utilization report-window report-ir reports reports-test
+.PHONY: report-slvt report-utilization report-window reports reports-test
 
 report-slvt:
 	$(call mrt_report,slvt,$(REPORT_ENV))
@@ -67,16 +59,11 @@ report-window:
 	@test "$(LEVEL)" = tile || { echo "FAIL window: the window file is in the tile, not at LEVEL=$(LEVEL)"; exit 1; }
 	$(call mrt_report,window,$(REPORT_LOAD_ENV))
 
-report-ir:
-	@$(if $(filter tile,$(LEVEL)),rm -f $(REPORT_TILE_POWER))
-	$(call mrt_report,ir,$(REPORT_LOAD_ENV) MRT_REPORT_LEVEL=$(LEVEL) MRT_TILE_POWER=$(REPORT_TILE_POWER) \
-	  MRT_TILE_LIB=$(TILE_DIR)/mrt_tile_typical.lib MRT_BUMP_PITCH_UM=$(MRT_BUMP_PITCH_UM) \
-	  MRT_BUMP_ROW_UM=$(MRT_BUMP_ROW_UM) MRT_BUMP_SIZE_UM=$(MRT_BUMP_SIZE_UM))
-
 # Every report of both levels at REPORT_STAGE. All of them run, and the
-# target fails at the end if any failed. The tile's IR report goes first,
-# since the top takes the tile's power from it.
-REPORT_RUNS = tile:slvt top:slvt tile:utilization top:utilization tile:window tile:ir top:ir
+# target fails at the end if any failed. Supply drop is sign-off's ir
+# check alone: the own static estimate at an input activity of 0.2, which the
+# specification does not state, was taken out.
+REPORT_RUNS = tile:slvt top:slvt tile:utilization top:utilization tile:window
 
 reports:
 	@test "$(origin DB)" != "command line" || { echo "FAIL reports: it takes REPORT_STAGE and no DB"; exit 1; }
@@ -91,7 +78,6 @@ reports:
 #   slvt         the placed tile with its LVT cells swapped to SLVT
 #   utilization  the top's settings with a channel of 9 um
 #   window       the placed tile with the window file's cells renamed away
-#   ir           the top with its bump rows moved off the die
 REPORT_BAD = $(REPORT_DIR)/bad
 REPORT_TILE_DB = $(TILE_DIR)/$(REPORT_STAGE).odb
 REPORT_TOP_DB  = $(TOP_DIR)/$(REPORT_STAGE).odb
@@ -115,5 +101,4 @@ reports-test:
 	MRT_BAD=window MRT_BAD_INPUT=$(REPORT_TILE_DB) MRT_BAD_OUTPUT=$(REPORT_BAD)/3_place_window.odb \
 	  timeout 600 openroad -exit -no_init -no_splash -threads 2 $(REPORT_SCRIPTS)/bad_input.tcl > $(REPORT_BAD)/bad_window.log 2>&1
 	$(call mrt_expect_fail,report-window,LEVEL=tile DB=$(REPORT_BAD)/3_place_window.odb,tile_3_place_window_window.rpt,window_cells)
-	$(call mrt_expect_fail,report-ir,LEVEL=top DB=$(REPORT_TOP_DB) MRT_BUMP_ROW_UM=500,top_$(REPORT_STAGE)_ir.rpt,feed_points)
 	@echo "reports-test passed: every report fails on its bad input"
