@@ -1,5 +1,7 @@
-# CI steps in two lanes that run side by side; each step is a plain command
-# whose exit code decides. The flow lane takes 8 threads and the mutants 6.
+# CI steps in three lanes that run side by side; each step is a plain command
+# whose exit code decides. The flow lane takes 8 threads, the mutants 6, and
+# the checks lane one or two. With the mutants in the checks lane, that lane
+# took 2,729 s of the 2,729 s of CI at commit 4330945.
 
 lane_flow() {
   # the tile's flow through global placement, with its own structural checks
@@ -31,6 +33,11 @@ lane_checks() {
   step signoff-tile-bench signoff run signoff/mrt_tile.toml --only lock,design,bench,coverage --out build/signoff/ci_tile_bench
   step signoff-top-bench signoff run signoff/mrt_top.toml --only lock,design,bench,coverage --out build/signoff/ci_top_bench
 
+  # the bench's check that scan_en stays low in functional runs, seen to fail
+  step sim-scan-en-test make sim-scan-en-test
+}
+
+lane_mutants() {
   # mutants at both levels
   step signoff-tile-mutants signoff run signoff/mrt_tile.toml --only mutants -j 6 --out build/signoff/ci_tile_mutants
   step signoff-top-mutants signoff run signoff/mrt_top.toml --only mutants -j 6 --out build/signoff/ci_top_mutants

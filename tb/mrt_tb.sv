@@ -544,6 +544,22 @@ module mrt_tb;
     smp_ready = smp_ready_next;
   end
 
+  // Every run of this bench is functional, with scan_en and scan_mode low
+  // throughout. The top's constraints leave setup from the scan inputs out
+  // of mode func on that ground (see the constraints' scan port section).
+  // +force_scan_en raises scan_en once, to show that the check fails.
+  initial begin
+    if ($test$plusargs("force_scan_en")) begin
+      #(1000.0);
+      scan_en = 1'b1;
+    end
+  end
+
+  always @(posedge core_clk or posedge fab_clk) begin
+    if (scan_en !== 1'b0 || scan_mode !== 1'b0)
+      fatal($sformatf("scan_en %b, scan_mode %b in a functional run", scan_en, scan_mode));
+  end
+
   // known control outputs once out of reset
   always @(posedge core_clk) begin
     if (core_checks_on) begin

@@ -74,3 +74,15 @@ $(addprefix sim-,$(SIM_RUNS)): sim-%: $(SIM_BENCH)
 	  printf 'sim-%-14s FAIL  %6.1f s  %s\n' $* $$seconds "$$(grep -m 1 'ERROR\|BENCH FAIL\|%Error' $(SIM_DIR)/$*.log)"; \
 	  exit 1; \
 	fi
+
+# The bench's check that scan_en stays low, seen to fail: scan_en is raised
+# once in the workload run, and the run must stop on it.
+.PHONY: sim-scan-en-test
+sim-scan-en-test: $(SIM_BENCH)
+	@timeout $(SIM_TIMEOUT) $(SIM_BENCH) +verilator+seed+1 +test=workload +period_ns=$(SIM_PERIOD_NS) +force_scan_en \
+	  > $(SIM_DIR)/scan_en_test.log 2>&1; \
+	if grep -q 'BENCH FAIL: scan_en 1, scan_mode 0 in a functional run' $(SIM_DIR)/scan_en_test.log; then \
+	  echo 'sim-scan-en-test    pass  (the raised scan_en stopped the run)'; \
+	else \
+	  echo 'sim-scan-en-test    FAIL  the raised scan_en did not stop the run'; exit 1; \
+	fi
