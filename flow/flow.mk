@@ -251,14 +251,18 @@ TOP_BACK_FILES = $(TOP_STAGE_FILES) $(TOP_BACKEND)
 $(eval $(call mrt_back_stage,$(TOP_DIR),$(TOP_BACK_ENV) MRT_CLOCKS_BUILT=0,4_cts,3_2_scan,$(MRT_SCRIPTS)/cts.tcl $(MRT_SCRIPTS)/top_clock.tcl $(TOP_BACK_FILES)))
 $(eval $(call mrt_back_stage,$(TOP_DIR),$(TOP_BACK_ENV) MRT_CLOCKS_BUILT=1,5_1_grt,4_cts,$(MRT_SCRIPTS)/global_route.tcl $(TOP_BACK_FILES)))
 $(eval $(call mrt_back_stage,$(TOP_DIR),$(TOP_BACK_ENV) MRT_CLOCKS_BUILT=1,5_2_route,5_1_grt,$(MRT_SCRIPTS)/detail_route.tcl $(TOP_BACK_FILES)))
-$(eval $(call mrt_back_stage,$(TOP_DIR),$(TOP_BACK_ENV) MRT_CLOCKS_BUILT=1,6_final,5_2_route,$(MRT_SCRIPTS)/final.tcl $(TOP_BACK_FILES)))
+# The top's post-route ECO: hold, slew and capacitance repaired on
+# parasitics extracted from the routed database, and an incremental route.
+$(eval $(call mrt_back_stage,$(TOP_DIR),$(TOP_BACK_ENV) MRT_CLOCKS_BUILT=1,5_3_eco,5_2_route,$(MRT_SCRIPTS)/eco.tcl $(TOP_BACK_FILES)))
+$(eval $(call mrt_back_stage,$(TOP_DIR),$(TOP_BACK_ENV) MRT_CLOCKS_BUILT=1,6_final,5_3_eco,$(MRT_SCRIPTS)/final.tcl $(TOP_BACK_FILES)))
 $(eval $(call mrt_gds,$(TOP_DIR),mrt_top,$(TOP_ORFS)))
 
-.PHONY: top-stitch top-cts top-grt top-route top-final top-gds
+.PHONY: top-stitch top-cts top-grt top-route top-eco top-final top-gds
 top-stitch: $(TOP_DIR)/3_2_scan.odb
 top-cts: $(TOP_DIR)/4_cts.odb
 top-grt: $(TOP_DIR)/5_1_grt.odb
 top-route: $(TOP_DIR)/5_2_route.odb
+top-eco: $(TOP_DIR)/5_3_eco.odb
 top-final: $(TOP_DIR)/6_final.odb
 top-gds: $(TOP_DIR)/6_final.gds
 

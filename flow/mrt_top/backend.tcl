@@ -7,6 +7,8 @@ set ::env(MRT_CTS_BUF_LIST) {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_7
 # "top 4"; the tile's 20 in 30 um slewed 56.4 ps in run "tile 5".
 set ::env(MRT_CTS_CLUSTER_SIZE) 20
 set ::env(MRT_CTS_CLUSTER_DIAMETER) 30
+# Leaf nets wider than this are split into clusters (top_clock.tcl).
+set ::env(MRT_CTS_SPLIT_UM) 60
 
 # Repair margins in ps
 # Hold lost 22 ps on the scan paths between lanes from global route (+9.0

@@ -36,45 +36,9 @@ if {$trunk} {
   detailed_placement
   clock_tree_synthesis {*}$tree_options -obstruction_aware -clk_nets [join $clock_nets " "]
 
-  # The builder left a lane's leaf buffers in a column at the lane's root in
-  # run "top 5", with leaf wires of 80 um into the SRAM channels (clock slew
-  # 325 ps at TT). Each buffer that drives only registers and clock gates
-  # moves to the centre of its sinks, so the long wire is on the net above,
-  # which drives a few buffer inputs.
-  set moved 0
-  set distance 0.0
-  set dbu [$block getDbUnitsPerMicron]
-  foreach inst [$block getInsts] {
-    if {![string match clkbuf* [$inst getName]]} continue
-    set net [[$inst findITerm Y] getNet]
-    if {$net eq "NULL"} continue
-    set sum_x 0.0
-    set sum_y 0.0
-    set count 0
-    set leaf 1
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} continue
-      set master [[$iterm getInst] getMaster]
-      if {![$master isSequential] && ![string match ICG* [$master getName]]} {
-        set leaf 0
-        break
-      }
-      set box [$iterm getBBox]
-      set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0}]
-      set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0}]
-      incr count
-    }
-    if {!$leaf || !$count} continue
-    set master [$inst getMaster]
-    lassign [$inst getLocation] old_x old_y
-    set x [expr {round($sum_x / $count - [$master getWidth] / 2.0)}]
-    set y [expr {round($sum_y / $count - [$master getHeight] / 2.0)}]
-    $inst setLocation $x $y
-    incr moved
-    set distance [expr {$distance + (abs($x - $old_x) + abs($y - $old_y)) / double($dbu)}]
-  }
-  puts [format "leaf buffers moved to their sinks: %d, %.0f um in all" $moved $distance]
-  set leaf_lines [list "leaf_buffers_moved $moved" [format "leaf_move_um %.0f" $distance]]
+  # The builder left leaf buffers at one end of their sinks, and spread
+  # few registers over wide nets (see mrt_split_leaves).
+  set leaf_lines [mrt_split_leaves $block]
 } else {
   clock_tree_synthesis {*}$tree_options
 }
@@ -110,6 +74,171 @@ set ::clock_tree_built 1
 mrt_read_sdc $::env(MRT_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+# Registers on the data ports (clock, scan and test ports aside): their
+# clock arrivals about their mean at the slow corner, which review R7 of the
+# design review holds to 25 ps in the tile.
+proc mrt_port_drivers {ports} {
+  set drivers {}
+  foreach port $ports {
+    lappend drivers {*}[get_pins -quiet -of_objects [get_nets [get_full_name $port]] -filter "direction == output"]
+  }
+  return $drivers
+}
+proc mrt_port_pins {} {
+  set inputs {}
+  set outputs {}
+  foreach port [get_ports *] {
+    set name [get_full_name $port]
+    set skip 0
+    foreach pattern {core_clk fab_clk scan_en scan_mode scan_in* scan_out*} {
+      if {[string match $pattern $name]} {
+        set skip 1
+      }
+    }
+    if {$skip} continue
+    if {[get_property $port direction] eq "input"} {
+      lappend inputs $port
+    } else {
+      lappend outputs $port
+    }
+  }
+  set cells [concat [get_fanout -from $inputs -endpoints_only -flat -only_cells] \
+    [get_fanin -to [mrt_port_drivers $outputs] -flat -only_cells]]
+  set pins {}
+  foreach cell $cells {
+    if {[string match ICG* [get_property [get_lib_cells -of_objects $cell] name]]} continue
+    foreach pin [get_pins -quiet [get_full_name $cell]/CLK] {
+      lappend pins [get_full_name $pin]
+    }
+  }
+  set pins [lsort -unique $pins]
+  if {![llength $pins]} {
+    mrt_fail "no registers on the data ports"
+  }
+  return $pins
+}
+# A dict from each port register's clock pin to its offset from the mean
+# late arrival, in ps
+proc mrt_port_offsets {pins} {
+  set arrivals {}
+  foreach pin $pins {
+    lappend arrivals [get_property [get_pins $pin] arrival_max_rise]
+  }
+  set mean [expr {[tcl::mathop::+ {*}$arrivals] / double([llength $arrivals])}]
+  set offsets {}
+  foreach pin $pins arrival $arrivals {
+    dict set offsets $pin [expr {$arrival - $mean}]
+  }
+  return $offsets
+}
+proc mrt_port_spread {pins} {
+  set worst 0.0
+  set worst_pin ""
+  dict for {pin offset} [mrt_port_offsets $pins] {
+    if {abs($offset) >= abs($worst)} {
+      set worst $offset
+      set worst_pin $pin
+    }
+  }
+  puts [format "port registers: %d, worst offset %.1f ps at %s" [llength $pins] $worst $worst_pin]
+  return [expr {abs($worst)}]
+}
+
+# The builder lines gated branches up with delay buffers ahead of their
+# clock gates, and in run "tile 6" a gate's registers still came 28 ps
+# after the mean of the port registers (u_walker's root word, behind a
+# delay buffer in front of its gate). Where the port registers of a
+# delay buffer's fanout all arrive late, the buffer comes out, one round
+# at a time, while that lowers the spread.
+proc mrt_trim_port_clock {block pins} {
+  set removed 0
+  set spread [mrt_port_spread $pins]
+  set lines [list [format "port_spread_before_trim_ps %.1f" $spread]]
+  for {set round 0} {$round < 8} {incr round} {
+    set offsets [mrt_port_offsets $pins]
+    # delay buffers on the clock paths of port registers, with their offsets
+    set seen {}
+    dict for {pin offset} $offsets {
+      set inst [sta::sta_to_db_inst [get_cells -of_objects [get_pins $pin]]]
+      set net [[$inst findITerm CLK] getNet]
+      for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+          if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+          }
+        }
+        if {$driver eq ""} break
+        if {[string match delaybuf* [$driver getName]]} {
+          dict lappend seen [$driver getName] $offset
+        }
+        set input [$driver findITerm A]
+        if {$input eq "NULL"} {
+          set input [$driver findITerm CLK]
+        }
+        if {$input eq "NULL"} break
+        set net [$input getNet]
+      }
+    }
+    # the buffer whose port registers are all late, with the most of them
+    set best ""
+    set best_count 0
+    dict for {name list} $seen {
+      if {[tcl::mathfunc::min {*}$list] > 10.0 && [llength $list] > $best_count} {
+        set best $name
+        set best_count [llength $list]
+      }
+    }
+    if {$best eq ""} break
+    set buffer [$block findInst $best]
+    set master [$buffer getMaster]
+    set location [$buffer getLocation]
+    set input_net [[$buffer findITerm A] getNet]
+    set output_net [[$buffer findITerm Y] getNet]
+    set loads {}
+    foreach iterm [$output_net getITerms] {
+      if {![$iterm isOutputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    foreach iterm $loads {
+      $iterm disconnect
+    }
+    odb::dbInst_destroy $buffer
+    foreach iterm $loads {
+      $iterm connect $input_net
+    }
+    estimate_parasitics -placement
+    set after [mrt_port_spread $pins]
+    if {$after >= $spread} {
+      # no gain: the buffer goes back where it was
+      set buffer [odb::dbInst_create $block $master $best]
+      $buffer setLocation {*}$location
+      $buffer setPlacementStatus PLACED
+      foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $output_net
+      }
+      [$buffer findITerm A] connect $input_net
+      [$buffer findITerm Y] connect $output_net
+      estimate_parasitics -placement
+      puts [format "kept %s: its removal took the spread from %.1f to %.1f ps" $best $spread $after]
+      break
+    }
+    puts [format "removed %s ahead of %d port registers: spread %.1f -> %.1f ps" $best $best_count $spread $after]
+    odb::dbNet_destroy $output_net
+    incr removed
+    set spread $after
+  }
+  lappend lines "port_trim_buffers $removed" [format "port_spread_ss_ps %.1f" $spread]
+  return $lines
+}
+
+set spread_lines {}
+if {!$trunk} {
+  set port_pins [mrt_port_pins]
+  set spread_lines [mrt_trim_port_clock $block $port_pins]
+}
 set balance_lines {}
 if {$trunk} {
   set balance_lines [mrt_balance_roots $block $balance_groups]
@@ -171,4 +300,4 @@ mrt_write_report $out/$stage.rpt [concat [list \
   "hold_wns_ss_ps [format %.1f [sta::worst_slack -min -scene slow]]" \
   "hold_buffers $hold_buffers" \
   "clock_buffers $clock_buffers" \
-  "srams_hung [llength $hung]"] $leaf_lines $balance_lines]
+  "srams_hung [llength $hung]"] $leaf_lines $balance_lines $spread_lines]

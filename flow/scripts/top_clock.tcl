@@ -375,3 +375,168 @@ proc mrt_balance_roots {block groups} {
   lappend lines [mrt_spread_line balance_placed_ps [mrt_group_arrivals $groups]]
   return $lines
 }
+
+# The builder's dummy loads among the sinks go beside the net's driver,
+# since left where the builder put them they stretched a leaf net by up to
+# 80 um.
+proc mrt_beside {driver sinks} {
+  lassign [$driver getLocation] x y
+  set x [expr {$x + [[$driver getMaster] getWidth]}]
+  foreach sink $sinks {
+    set inst [[lindex $sink 0] getInst]
+    if {![string match clkload* [$inst getName]]} continue
+    $inst setLocation $x $y
+    set x [expr {$x + [[$inst getMaster] getWidth]}]
+  }
+}
+
+# Leaf nets of the builder's trees. The builder made small trees over the
+# lanes' ungated registers and gated branches, whose few registers lie far
+# apart: in run "top 6" a BUFx12f at one corner drove eight registers over
+# 88 x 75 um, and 205 clock pins slewed up to 304 ps at TT after routing,
+# against 60. A net that drives only registers, clock gates and the
+# builder's dummy loads, behind one of its buffers or wire repeaters, is
+# split, where its sinks span more than MRT_CTS_SPLIT_UM, into clusters no
+# wider than the level's MRT_CTS_CLUSTER_DIAMETER: each cluster gets a copy
+# of the net's driver at its centre, on the driver's input net, and the
+# driver goes. A net that stays one cluster has its driver moved to the
+# centre of its sinks. Returns the report lines.
+proc mrt_split_leaves {block} {
+  set dbu [$block getDbUnitsPerMicron]
+  set diameter [expr {$::env(MRT_CTS_CLUSTER_DIAMETER) * $dbu}]
+  set split_length [expr {$::env(MRT_CTS_SPLIT_UM) * $dbu}]
+  set moved 0
+  set distance 0.0
+  set split 0
+  set added 0
+  set leaf_nets {}
+  foreach inst [$block getInsts] {
+    if {![string match clkbuf* [$inst getName]] && ![string match wire* [$inst getName]]} continue
+    set net [[$inst findITerm Y] getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+      lappend leaf_nets [list $inst $net]
+    }
+  }
+  foreach entry $leaf_nets {
+    lassign $entry driver net
+    set sinks {}
+    set loads {}
+    set leaf 1
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {![$master isSequential] && ![string match ICG* [$master getName]] && ![string match clkload* [$inst getName]]} {
+        set leaf 0
+        break
+      }
+      set box [$iterm getBBox]
+      set point [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+      if {[string match clkload* [$inst getName]]} {
+        lappend loads $point
+      } else {
+        lappend sinks $point
+      }
+    }
+    if {!$leaf || ![llength $sinks]} continue
+
+    # Only wide nets are split; the rest keep the builder's tree.
+    set box [$net getTermBBox]
+    set wide [expr {[$box dx] + [$box dy] > $split_length}]
+
+    # Farthest-point clustering: a new centre at the sink farthest from
+    # every centre, until each sink lies within half the diameter of one.
+    set centres [list [lrange [lindex $sinks 0] 1 2]]
+    while {1} {
+      set far ""
+      set far_distance -1
+      foreach sink $sinks {
+        lassign $sink iterm x y
+        set nearest ""
+        foreach centre $centres {
+          set d [expr {abs($x - [lindex $centre 0]) + abs($y - [lindex $centre 1])}]
+          if {$nearest eq "" || $d < $nearest} {
+            set nearest $d
+          }
+        }
+        if {$nearest > $far_distance} {
+          set far_distance $nearest
+          set far [list $x $y]
+        }
+      }
+      if {!$wide || $far_distance <= $diameter / 2 || [llength $centres] >= [llength $sinks]} break
+      lappend centres $far
+    }
+    # The dummy loads join the cluster nearest to them.
+    set clusters {}
+    foreach sink [concat $sinks $loads] {
+      lassign $sink iterm x y
+      set best 0
+      set best_distance ""
+      set index 0
+      foreach centre $centres {
+        set d [expr {abs($x - [lindex $centre 0]) + abs($y - [lindex $centre 1])}]
+        if {$best_distance eq "" || $d < $best_distance} {
+          set best_distance $d
+          set best $index
+        }
+        incr index
+      }
+      dict lappend clusters $best $sink
+    }
+
+    set points {}
+    if {[dict size $clusters] == 1} {
+      set points [lmap sink $sinks {lrange $sink 1 2}]
+    } else {
+      # The clusters hang where the leaf driver hung, each on a copy of it,
+      # so that their registers keep the depth of their neighbours'.
+      incr split
+      set parent [[$driver findITerm A] getNet]
+      set leaf_master [$driver getMaster]
+      dict for {key members} $clusters {
+        set sum_x 0.0
+        set sum_y 0.0
+        foreach sink $members {
+          set sum_x [expr {$sum_x + [lindex $sink 1]}]
+          set sum_y [expr {$sum_y + [lindex $sink 2]}]
+        }
+        set x [expr {$sum_x / [llength $members]}]
+        set y [expr {$sum_y / [llength $members]}]
+        set name clksplit_${added}
+        incr added
+        set output [mrt_new_clock_net $block ${name}_net]
+        foreach sink $members {
+          set iterm [lindex $sink 0]
+          $iterm disconnect
+          $iterm connect $output
+        }
+        set buffer [mrt_new_buffer $block $leaf_master $name $x $y $parent $output]
+        mrt_beside $buffer $members
+        lappend points [list $x $y]
+      }
+    }
+    if {[dict size $clusters] > 1} {
+      odb::dbInst_destroy $driver
+      odb::dbNet_destroy $net
+      continue
+    }
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach point $points {
+      set sum_x [expr {$sum_x + [lindex $point 0]}]
+      set sum_y [expr {$sum_y + [lindex $point 1]}]
+    }
+    set master [$driver getMaster]
+    lassign [$driver getLocation] old_x old_y
+    set x [expr {round($sum_x / [llength $points] - [$master getWidth] / 2.0)}]
+    set y [expr {round($sum_y / [llength $points] - [$master getHeight] / 2.0)}]
+    $driver setLocation $x $y
+    mrt_beside $driver $loads
+    incr moved
+    set distance [expr {$distance + (abs($x - $old_x) + abs($y - $old_y)) / double($dbu)}]
+  }
+  puts [format "leaf nets: %d drivers moved (%.0f um in all), %d nets split by %d buffers" $moved $distance $split $added]
+  return [list "leaf_buffers_moved $moved" [format "leaf_move_um %.0f" $distance] \
+    "leaf_nets_split $split" "leaf_split_buffers $added"]
+}
