@@ -18,6 +18,13 @@ set ::env(MRT_CTS_SPLIT_UM) 60
 # extracted routed database.
 set ::env(HOLD_SLACK_MARGIN) 15
 set ::env(SETUP_SLACK_MARGIN) 0
+# Scan paths between top registers read 21 ps worse at sign-off than at
+# global route in run "top 6" (+1.3 to -20.2 ps at FF), and the ECO stage
+# on the routed database did not finish its route in a trial on that run
+# (3,119 nets to reroute), so global route repairs to a wider margin.
+if {$::env(MRT_STAGE) eq "5_1_grt"} {
+  set ::env(HOLD_SLACK_MARGIN) 35
+}
 
 # Routing
 set ::env(MRT_SIGNAL_LAYERS) M2-M7
