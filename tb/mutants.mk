@@ -5,13 +5,15 @@ FLOW_HOME ?= /opt/orfs/flow
 REPLAY_DIR ?= build/mutants
 REPLAY_BENCH := $(REPLAY_DIR)/obj/mrt_tb
 REPLAY_RAM_MODELS := $(REPLAY_DIR)/fakeram_256x128.v $(REPLAY_DIR)/fakeram_256x64.v
+REPLAY_GATE_CHECK := tb/mutants/gate_check.sv
 REPLAY_RTL := $(REPLAY_DIR)/rtl/mrt_pkg.sv $(REPLAY_DIR)/rtl/mrt_replay_pkg.sv \
   $(patsubst rtl/%,$(REPLAY_DIR)/rtl/%,$(filter-out rtl/mrt_pkg.sv,$(sort $(wildcard rtl/*.sv))))
 REPLAY_VERILATOR_FLAGS := --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
   -Wno-TIMESCALEMOD -Wno-ZERODLY --x-initial unique --x-assign unique -j 2
 
-# Mutants that only the four-state reset check can see, each with the level
-# at which it is checked and the instance whose gate must miss its edge
+# Mutants that the four-state reset check must see as well as the gate
+# check, each with the level at which it is checked and the instance whose
+# gate must miss its edge
 REPLAY_RESET_MUTANTS := error_gate_reset response_gate_reset response_gate_reset_input
 REPLAY_RESET_LEVEL_error_gate_reset := mrt_tile
 REPLAY_RESET_MISS_error_gate_reset := u_reconstruct\.u_error_gate\.u_icg\.probe_ENA passed no clock edge
@@ -33,11 +35,13 @@ $(REPLAY_DIR)/fakeram_%.v: $(FLOW_HOME)/platforms/asap7/verilog/fakeram_%.v
 	sed 's/(wd_in) | (mem\[addr_in\])/wd_in/' $< > $@
 	grep -q 'mem\[addr_in\] <= wd_in;' $@
 
+# Sign-off's bench may not look inside the design, and its mutants run on a
+# flattened netlist, so the clock gate check is bound in here alone.
 $(REPLAY_BENCH): $(wildcard rtl/*.sv) tb/mrt_tb.sv tb/mutants/survivors.py tests/unit/models/ICGx1_ASAP7_75t_L.v \
-  $(REPLAY_RAM_MODELS)
+  $(REPLAY_RAM_MODELS) $(REPLAY_GATE_CHECK)
 	python3 tb/mutants/survivors.py prepare $(REPLAY_DIR)
 	timeout 1500 verilator $(REPLAY_VERILATOR_FLAGS) --top-module mrt_tb --Mdir $(REPLAY_DIR)/obj -o mrt_tb \
-	  $(REPLAY_RTL) tests/unit/models/ICGx1_ASAP7_75t_L.v $(REPLAY_RAM_MODELS) tb/mrt_tb.sv \
+	  $(REPLAY_RTL) tests/unit/models/ICGx1_ASAP7_75t_L.v $(REPLAY_RAM_MODELS) tb/mrt_tb.sv $(REPLAY_GATE_CHECK) \
 	  > $(REPLAY_DIR)/build.log 2>&1 \
 	  || { grep -m 5 '%Error' $(REPLAY_DIR)/build.log; echo "mutant replay FAIL: bench build"; exit 1; }
 

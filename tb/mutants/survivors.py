@@ -4,6 +4,7 @@
 import concurrent.futures
 import json
 import pathlib
+import re
 import shutil
 import subprocess
 import sys
@@ -64,12 +65,10 @@ MUTANTS = (
            "u_weighted.u_unit...g_level.g_adder[0].c[8] stuck at 0 in 'b & c'"),
     Mutant("queue_gate_open", 0, "mrt_sample_queue.sv", "  localparam int DEPTH = 4;",
            [(".enable(push | pop | !rst_n),", ".enable((replay_queue_gate_open ? 1'b1 : (push | pop)) | !rst_n),")],
-           "u_queue.u_gate.enable: 'push | pop' stuck at 1", expect="power",
-           reason="with neither push nor pop every queue flop reloads its own value, so only power changes"),
+           "u_queue.u_gate.enable: 'push | pop' stuck at 1"),
     Mutant("error_gate_reset", 0, "mrt_reconstruct.sv", "  localparam int X = 50;",
            [(".enable(sample_stage | !rst_n),", ".enable(sample_stage | (!rst_n & !replay_error_gate_reset)),")],
-           "u_reconstruct.u_error_gate.enable: '!rst_n' stuck at 0", expect="reset",
-           reason="W and WW errors are zero by the edge rules until the group has written them, so only reset-x sees it"),
+           "u_reconstruct.u_error_gate.enable: '!rst_n' stuck at 0"),
     Mutant("error_overflow_bit", 2, "mrt_wp_error.sv", "  localparam int STEP_W = SUBPRED_W - 2;",
            [("assign error_overflow[i] = |value[STEP_W-1:ERROR_W];",
              "assign error_overflow[i] = |(value[STEP_W-1:ERROR_W] & ~((i == 3 && replay_error_overflow_bit)"
@@ -78,8 +77,7 @@ MUTANTS = (
            reason="a 28-bit q3 and a 16-bit sample keep the rounded error below 2^24 + 2^15 + 1, so bit 25 is always 0"),
     Mutant("finish_gate_open", 7, "mrt_predictor_bank.sv", "  // first cycle: differences",
            [(".enable(finish | !rst_n),", ".enable(replay_finish_gate_open | finish | !rst_n),")],
-           "u_bank.u_finish_gate.enable: '!rst_n' stuck at 1", expect="power",
-           reason="the finish registers reload the same values, since their inputs hold until the bank loads"),
+           "u_bank.u_finish_gate.enable: '!rst_n' stuck at 1"),
     Mutant("stage_gate_open", 1, "mrt_weighted_predictor.sv", "  localparam int SUM_W = 21;",
            [(".enable(stage_enable[k]),", ".enable(stage_enable[k] | (k == 2 && replay_stage_gate_open)),")],
            "u_weighted.g_gate[2].u_gate.enable stuck at 1 at pin ENA"),
@@ -89,15 +87,12 @@ MUTANTS = (
     Mutant("response_gate_reset", None, "mrt_cfg_bridge.sv", "  localparam int RESET_HOLD = 8;",
            [(".enable(bus_rsp_valid | !core_reset_n),",
              ".enable(bus_rsp_valid | (!core_reset_n & !replay_response_gate_reset)),")],
-           "u_cfg_bridge.u_rsp_gate.enable: core_reset_n stuck at 1", expect="reset",
-           reason="the parked response has no reset and is loaded with every response before its acknowledge"),
+           "u_cfg_bridge.u_rsp_gate.enable: core_reset_n stuck at 1"),
     Mutant("response_gate_reset_input", None, "mrt_cfg_bridge.sv", "  localparam int RESET_HOLD = 8;",
            [(".enable(bus_rsp_valid | (!core_reset_n & !replay_response_gate_reset)),",
              ".enable(bus_rsp_valid | (!(core_reset_n | replay_response_gate_reset_input)"
              " & !replay_response_gate_reset)),")],
-           "core_reset_n stuck at 1 in '!core_reset_n', in the logic of u_cfg_bridge.u_rsp_gate.enable",
-           expect="reset",
-           reason="the same gate as response_gate_reset, with the stuck value on the inverter's input"),
+           "core_reset_n stuck at 1 in '!core_reset_n', in the logic of u_cfg_bridge.u_rsp_gate.enable"),
     Mutant("port_sync_meta_high", 5, "mrt_reset_sync.sv", "  always_ff @(posedge clk or negedge rst_n) begin",
            [("      sync_q <= meta_q;", "      sync_q <= meta_q | replay_port_sync_meta_high;")],
            "u_port_reset_sync.meta_q stuck at 1"),
@@ -187,7 +182,8 @@ def run_one(bench, out, run, plusargs):
     verdict = lines[-1] if lines else ""
     passed = result.returncode == 0 and verdict == "BENCH PASS" and "BENCH FAIL" not in result.stdout \
         and "%Error" not in result.stdout
-    first = next((line for line in result.stdout.splitlines() if line.startswith(("ERROR", "%Error", "BENCH FAIL"))),
+    first = next((line for line in result.stdout.splitlines()
+                  if line.startswith(("ERROR", "%Error", "BENCH FAIL")) or re.match(r"\[\d+\] %Error", line)),
                  verdict or f"exit {result.returncode}")
     return run, "pass" if passed else "fail", first
 
