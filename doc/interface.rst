@@ -129,7 +129,10 @@ lane are ``[8*i+7:8*i]`` for ``ctx_data``, ``[32*i+31:32*i]`` for
      - Scan chains. Chains ``8*TILE_SCAN_CHAINS-1`` down to 0 run through the
        tiles, ``TILE_SCAN_CHAINS`` a tile in tile order. The others run
        through the top's own core and fabric flops. In the RTL the outputs
-       are tied low and the chains are stitched after placement.
+       are tied low and the chains are stitched after placement. They serve
+       mode ``shift`` only: in mode ``func`` no flop captures a scan input,
+       and each scan output follows the last flop of its chain, which the
+       SoC must not capture.
 
 Handshakes
 ----------

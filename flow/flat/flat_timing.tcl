@@ -153,10 +153,36 @@ if {$parasitics} {
     read_spef -path [get_full_name $tile] $tile_spef
   }
   lassign [annotation] unannotated partial
-  set annotated [expr {$drivers - $unannotated - $partial}]
   report_parasitic_annotation -report_unannotated > [file join $out parasitics.rpt]
+
+  # A driver without a load has no net to annotate: the tree builder's
+  # dummy loads (2,038 of the 2,040 unannotated drivers of run top 6) and
+  # unread inputs. Those are counted apart; a name that can't be found
+  # stays unannotated.
+  set handle [open [file join $out parasitics.rpt]]
+  set unloaded 0
+  foreach line [split [read $handle] \n] {
+    set name [string trim $line]
+    if {$name eq "" || [string match "Found *" $name]} continue
+    set pin [get_pins -quiet $name]
+    if {[llength $pin]} {
+      set net [get_nets -quiet -of_objects $pin]
+    } elseif {[llength [get_ports -quiet $name]]} {
+      set net [get_nets -quiet $name]
+    } else {
+      continue
+    }
+    if {![llength $net] || ![llength [get_pins -quiet -of_objects $net -filter "direction == input"]]
+        && ![llength [get_ports -quiet -of_objects $net -filter "direction == output"]]} {
+      incr unloaded
+    }
+  }
+  close $handle
+  set drivers [expr {$drivers - $unloaded}]
+  set unannotated [expr {$unannotated - $unloaded}]
+  set annotated [expr {$drivers - $unannotated - $partial}]
   at_most unannotated_pct [expr {100.0 * ($unannotated + $partial) / $drivers}] % $unannotated_limit \
-    "$annotated of $drivers drivers annotated, $unannotated unannotated, $partial partially"
+    "$annotated of $drivers loaded drivers annotated, $unannotated unannotated, $partial partially ($unloaded drivers without a load left out)"
   step parasitics
 }
 
