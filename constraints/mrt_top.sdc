@@ -107,16 +107,18 @@ set_input_delay {*}$fab_arrival -min 0 $fab_scan_in
 set_output_delay {*}$fab_arrival -max $fab_scan_delay $fab_scan_out
 set_output_delay {*}$fab_arrival -min 0 $fab_scan_out
 
-# Setup from the scan inputs in mode func. There scan_en is held at 0, so no
-# scan flop selects SI, and a scan input reaches nothing but SI pins: the
-# value it carries is never captured. Setup from the scan inputs is timed
-# in mode shift, at 10 ns, and their hold checks stay in every mode. The
-# bench asserts that scan_en stays low through every functional run. The
-# flow, where scan_en is free, leaves the same setup checks out: in mode
+# Setup on the scan ports in mode func. The scan ports serve mode shift
+# only. In mode func scan_en is held at 0, so no scan flop selects SI and a
+# scan input reaches nothing but SI pins, and a scan output follows the last
+# flop of its chain, which the SoC does not capture (interface, scan ports).
+# Their setup is timed in mode shift, at 10 ns, and their hold checks stay
+# in every mode. The bench fails any functional run in which scan_en rises.
+# The flow, where scan_en is free, leaves the same setup checks out: in mode
 # shift these paths have 10 ns, against about 0.9 ns of wire and repeaters
-# from the west edge to the farthest lane in run "top 6".
+# between the west edge and the farthest lane in run "top 6".
 if {$flow || $mode eq "func"} {
   set_false_path -setup -from [concat $core_scan_in $fab_scan_in]
+  set_false_path -setup -to [concat $core_scan_out $fab_scan_out]
 }
 if {$flow} {
   set_input_delay {*}$core_arrival -max 200 [get_ports {scan_en scan_mode}]

@@ -63,3 +63,21 @@ writes into the top's sign-off configuration. One point a bump would push
 the current of a whole pad through a single via stack of the thin M9, and
 read 6.7% where the pads read 1.7% on run "top 4". If the SoC feeds the block from its own grid instead, its straps
 must land on the M9 straps at least as densely as this grid does.
+
+Scan
+----
+
+The block has 53 scan chains on the west edge, ``scan_in[52:0]`` and
+``scan_out[52:0]``. Chains 47 down to 0 run through the tiles, six a tile
+in lane order, chains 48 to 51 through the top's ``core_clk`` flops and
+chain 52 through its ``fab_clk`` flops. The chains shift at 100 MHz with
+``scan_en`` and ``scan_mode`` high. The SDFHx1 scan flops have only an
+inverted output, so a chain may invert: the scan shift simulation of the
+project (``make scan-shift-top``) gives the polarity of each chain.
+
+In functional mode the SoC must hold ``scan_en`` and ``scan_mode`` low and
+must not capture ``scan_out``, which then follows the last flop of each
+chain. The block's constraints time the scan ports against ``core_clk``
+and ``fab_clk`` with a quarter of the period outside in both modes, but
+leave their setup out of mode ``func``: it is met in mode ``shift`` at
+10 ns. Their hold is checked in every mode.
