@@ -172,7 +172,28 @@ records below the table give causes and fixes.
      - 0 (router)
      - 37,626 own, taps aside
      - die 945.918 x 157.68 um
+   * - tile 7: 20% slew and capacitance margin, port register trim in the tree
+     - 432ac3f
+     - GDS, full sign-off
+     - +14.5 (sign-off, SS)
+     - 0
+     - +7.9 (sign-off, FF)
+     - 0
+     - 0
+     - 50,668
+     - 6,539
+   * - top 7: wide leaf nets split, no macro hold uncertainty, scan input setup out of mode func, on tile 6 views
+     - 432ac3f (tile 6 inside)
+     - global route, stopped in hold repair
+     - -76.6 (global route before hold repair, scan_out[46])
+     - -1.45
+     - -33.0 (clock tree, FF)
+     - 0
+     -
+     - 22,980 placed, 5,346 hold buffers at the tree
+     -
 
 Records: ``tile_first_synthesis.rst`` (cell count and window depth),
 ``placement.rst`` (both levels' placement runs) and ``backend.rst`` (scan,
-clock trees, routing and the first sign-off of the tile).
+clock trees, routing and the first sign-off of the tile), ``closure.rst``
+(runs "tile 7" and "top 7", by violation class) and ``window_file.rst``.

@@ -1,0 +1,205 @@
+Closure on the frozen outline, by violation class
+=================================================
+
+Runs "tile 7" and "top 7" take the misses of runs "tile 6" and "top 6" one
+class at a time. Run "tile 7" is the tile of run "tile 6" from its clock
+tree on, with the scripts of commit ad63044. Run "top 7" is the top built on
+the views of the routed tile of run "tile 6" (all four written from its
+final database, one session a corner), in a build folder of its own, with
+the same scripts:
+
+.. code-block:: text
+
+   make tile-gds MRT_THREADS=8
+   make top-grt   MRT_BUILD=EARLY TOP_TILE_PREREQ= MRT_THREADS=6
+   make top-gds   MRT_BUILD=EARLY TOP_TILE_PREREQ= MRT_THREADS=7
+
+where EARLY holds a copy of the tile of run "tile 6" under ``mrt_tile``.
+Each section gives the tool's lines, the cause, the fix and the figures
+before and after.
+
+Top clock slew (clocks)
+-----------------------
+
+.. code-block:: text
+
+   FAIL  clocks  slew/func/TT: 205 of 4,608 clock pins over 60 ps, worst
+         g_lane[4].u_slice/u_node_feeder/high_q 304.0 ps   (top 6)
+
+The 205 pins sit on 31 leaf nets of the builder's trees over the lanes'
+ungated registers and gated branches. A lane has only 45 to 60 ungated
+registers and 33 to 128 behind each gate, spread over the whole lane, and
+the builder's H-tree stops at 15 sinks a region without clustering them
+(its log: "Stop criterion found. Max number of sinks is 15", "Leaf buffers
+0"). Its last level then drives up to a dozen registers over 90 x 75 um
+from one corner, for example ``clknet_2_1_0_core_clk_free_4`` (a BUFx12f at
+(509, 34) driving ``high_q`` at (591, 80)). Moving each leaf buffer to the
+centre of its sinks, as run "top 6" did, does not shorten such a net. It
+also skipped every net with one of the builder's dummy loads on it, which
+the builder had left up to 80 um from the net's other sinks.
+
+The fix (``mrt_split_leaves``): a leaf net whose sinks span more than 60 um
+is split into clusters no wider than 30 um, each on a copy of the net's
+driver at its centre, hung on the driver's own input net so that its
+registers keep the depth of their neighbours'. The dummy loads go beside
+their drivers. A first version that hung the clusters below the old
+driver, which moved to their centre, added a stage and a long wire to the
+split registers only, and spread the registers behind one gate over up to
+170 ps (placement estimate, platform wire RC) against 87 ps in run top 6.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock tree, top
+     - top 6
+     - split below the driver
+     - no split, loads moved
+     - top 7
+   * - register clock nets over 60 um
+     - 51 of 524
+     - 0 of 589
+     - 31 of 525
+     - 1 of 589
+   * - widest spread behind one root (M5 estimate)
+     -
+     - 97.6 ps
+     - 113.8 ps
+     - 100.4 ps
+   * - hold at FF after the tree's repair
+     - -47.1 ps
+     - -29.5 ps
+     - -90.3 ps
+     - -33.0 ps
+
+Top port skew
+-------------
+
+.. code-block:: text
+
+   FAIL  clocks  port_skew/func/SS: 66.6 ps (at most 55.6),
+         g_lane[3].u_port_reset_sync/sync_q late   (top 6)
+
+The lane's reset synchronizer is a register of the lane's ungated group
+and, as a port register, is balanced with it. It sat at (404, 5) on
+``clknet_2_0_0_core_clk_free_3``, driven from (466, 32), one of the wide
+leaf nets above, so the same fix applies.
+
+Top setup on the scan inputs
+----------------------------
+
+.. code-block:: text
+
+   FAIL  slack  setup/func/SS: -170.4 ps, scan_in[45] to lane 7's tile
+         (scan_in[3])   (top 6)
+
+All 11 endpoints are scan inputs of the lanes 5 to 7, about 735 ps of
+repeated wire from the west edge. In mode func ``scan_en`` is held at 0,
+so no scan flop selects SI, and a scan input reaches nothing but SI pins.
+The constraints therefore leave setup from the scan inputs out of mode
+func and out of the flow. Mode shift keeps it at 10 ns, and every hold
+check stays. The bench fails any functional run in which ``scan_en`` or
+``scan_mode`` leaves 0 (``make sim-scan-en-test`` raises ``scan_en`` once
+and sees the run stop). The other way, a register near the west edge on
+each long chain, would change the chains that the scan tests shift.
+
+Top hold
+--------
+
+The flow's 33 ps of extra hold uncertainty at the tile and SRAM clock pins
+is taken out: in run "top 6" it cost 5,265 hold buffers and 95 minutes of
+repair at global route. The post-route ECO stage (``5_3_eco``, on
+parasitics extracted from the routed database) now runs between detailed
+route and final.
+
+Tile electrical
+---------------
+
+.. code-block:: text
+
+   FAIL  electrical  slew/func/SS: 135 pins over; worst u_window/_10293_/A2 0.3489 ns (at most 0.32)   (tile 6)
+
+Four repair buffers with long nets in the window file and the weighted
+predictor, and the window file's scan enable, met the slew limit on the
+global-route estimate and came out about 10% over it after extraction. The
+tile's design repair now keeps 20% of the slew and capacitance limits in
+hand, as the top's does, so the long nets get buffer trees at placement and
+global route. In run "tile 7" sign-off finds no pin over a limit, and its
+only failure was the pending row that no longer had a miss under it:
+
+.. code-block:: text
+
+   FAIL  electrical  13 of 14 items passed
+         fail pending/slew/*: nothing fails under the pending row mrt_tile:electrical:slew/*: remove the row
+
+Tile port register spread
+-------------------------
+
+.. code-block:: text
+
+   port_skew_ns 0.0264 at SS, u_walker/root_word[28] late   (tile 6)
+
+The late registers sit behind clock gates: ``u_walker``'s root word
+behind its gate, with delay buffers that the builder put ahead of the
+gate, and the window file's ``row_out_valid``. The early ones are the
+control unit's. The tile's clock tree stage now takes out, one at a time,
+a builder delay buffer whose port registers all arrive more than 10 ps
+after their mean, while that lowers the spread. In run "tile 7" it took out
+``delaybuf_15_core_clk`` (106 port registers behind it) and kept
+``delaybuf_13_core_clk``, whose removal would have raised the spread again:
+
+.. code-block:: text
+
+   removed delaybuf_15_core_clk ahead of 106 port registers: spread 28.7 -> 24.4 ps
+   kept delaybuf_13_core_clk: its removal took the spread from 24.4 to 25.3 ps
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tile
+     - tile 6
+     - tile 7
+   * - flow final setup at SS, hold at FF
+     - +1.1 ps, +5.6 ps (sign-off)
+     - +14.5 ps, +7.9 ps (flow); +14.5 ps, +7.9 ps (sign-off)
+   * - pins over slew at SS (sign-off)
+     - 135, worst 0.349 ns
+     - 0
+   * - port register spread at SS (sign-off's port_skew_ns)
+     - 26.4 ps
+     - 24.3 ps
+   * - clock slew at TT, clock skew
+     - 48.9 ps
+     - 49.6 ps, 73.3 ps
+   * - detailed route
+     - 24 passes, 0 violations
+     - 8 passes, 0 violations
+   * - cells, cell area, SLVT
+     - 50,563, 6,518.3 um2, 17.60%
+     - 50,668, 6,538.6 um2, 17.55%
+   * - power on the workload, static drop
+     - 1.89 mW, 0.16%
+     - 1.88 mW, 0.16%
+
+With the two tile rows taken out of ``signoff/pending``, the full sign-off
+of run "tile 7" (commit b311740) passes:
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed
+   PASS  slack        30 of 30 items passed
+   PASS  clocks       10 of 10 items passed
+   SIGNOFF PASS mrt_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+
+The own checks on the routed tile of run "tile 7" pass: ``make
+scan-shift-tile`` on ``6_final.v`` (6 chains, 4,287 flops), SLVT 17.55%,
+utilization 60.7%, and the window file (8,688 cells in 57.4 x 81.5 um, its
+worst read path 577.4 ps of setup slack at SS).
+
+Supply drop estimate
+--------------------
+
+The own static drop estimate at an input activity of 0.2 repeated
+sign-off's ir check at an activity that the specification does not state,
+and read 3.01% in the tile. It is taken out with its make target and its
+pending row. Supply drop is sign-off's ir check alone, which takes the
+activity of the testbench's workload (0.16% in the tile of run "tile 6").
