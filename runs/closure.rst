@@ -105,11 +105,52 @@ each long chain, would change the chains that the scan tests shift.
 Top hold
 --------
 
-The flow's 33 ps of extra hold uncertainty at the tile and SRAM clock pins
-is taken out: in run "top 6" it cost 5,265 hold buffers and 95 minutes of
-repair at global route. The post-route ECO stage (``5_3_eco``, on
-parasitics extracted from the routed database) now runs between detailed
-route and final.
+.. code-block:: text
+
+   FAIL  slack  hold/func/FF: -20.2 ps, scan_in[51] to u_cfg_bridge/core_rdata[21] SI   (top 6)
+
+Run "top 6" repaired hold at global route to +1.3 ps, with 33 ps of
+extra hold uncertainty at the tile and SRAM clock pins that cost 5,265
+buffers and 95 minutes of repair, and still read -20.2 ps at sign-off, on
+paths between top flops. Run "top 7" took that uncertainty out and
+repaired hold at global route to a margin of 35 ps instead. At its clock
+tree, before repair and with no margin, 3,051 endpoints missed hold:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Endpoint
+     - Misses at the clock tree of top 7 (FF, placement estimate)
+   * - SRAM input pins
+     - 1,388
+   * - flop D pins
+     - 999
+   * - flop SI pins
+     - 635
+   * - others
+     - 29
+
+The repair at the clock tree stopped at its 30% buffer limit with -33.0 ps
+left. At global route, 7,834 endpoints lay under the 35 ps margin, and the
+repair, which works through incremental global routing there, had not
+finished its first pass after 105 minutes; the run was stopped. The SRAM
+pins are the largest class: the balance aimed each SRAM 10 ps ahead of its
+lane's group target rather than of the flops that drive it, and the flat
+timing of top 6 has an SRAM clocked 49.2 ps after one of its drivers. The
+balance now aims each SRAM at the mean arrival of the flops that drive its
+inputs, less the 10 ps lead. The D and SI misses come from the registers
+behind one lane root spreading over up to 100 ps, which only trees of our
+own over the lanes' sparse registers, and scan chains ordered by clock
+leaf after the tree, can take down.
+
+The post-route ECO script was tried on the routed database of top 6, with
+parasitics extracted by the flow (hold -10.6 ps at FF before repair, 1,296
+endpoints). Its repairs reported 46 slew buffers and 137 hold buffers, but
+it counted 1,603 cells as added after legalization (which placed 1,603
+cells, up to 39.4 um from where they stood), 3,119 nets lost their wires, and the
+incremental route had reached 40% of its first pass, with 1,521
+violations, after 40 minutes when it was stopped. It stays a hand-run
+target (``make top-eco``) until that is understood.
 
 Tile electrical
 ---------------

@@ -235,7 +235,7 @@ proc mrt_top_trunk {block} {
         $iterm connect $root_net
         lappend nets [$root_net getName]
         # An SRAM's clock comes no later than the flops that drive it.
-        lappend groups [list $name $root A Y $::env(MRT_SRAM_LEAD_PS)]
+        lappend groups [list $name $root A Y $::env(MRT_SRAM_LEAD_PS) $ram]
       }
       dict set lane_loads srams [dict get $sram_pins $lane]
     }
@@ -296,16 +296,44 @@ proc mrt_sink_pins {net} {
 # Mean arrival at SS of each group, its offset added: a dict from name to ps.
 # groups: a list of {name instance input output offset}, where delay goes
 # ahead of the input pin and the group's registers lie under the output.
+# An SRAM group (one that names its SRAM) is aimed at the mean arrival of
+# the flops that drive the SRAM's inputs, which ::mrt_sram_aim gets.
 proc mrt_group_arrivals {groups} {
   estimate_parasitics -placement
   sta::find_timing_cmd 1
   set arrivals {}
   foreach group $groups {
-    lassign $group name inst input output offset
+    lassign $group name inst input output offset ram
     set pins [mrt_sink_pins [[$inst findITerm $output] getNet]]
     dict set arrivals $name [expr {[mrt_mean_arrival $pins] + $offset}]
+    if {$ram ne ""} {
+      dict set ::mrt_sram_aim $name [mrt_mean_arrival [mrt_sram_drivers $ram]]
+    }
   }
   return $arrivals
+}
+
+# Clock pins of the flops whose outputs reach an SRAM's inputs
+proc mrt_sram_drivers {ram} {
+  if {[info exists ::mrt_sram_driver_pins] && [dict exists $::mrt_sram_driver_pins [$ram getName]]} {
+    return [dict get $::mrt_sram_driver_pins [$ram getName]]
+  }
+  set inputs {}
+  foreach pattern {addr_in* wd_in* we_in* ce_in*} {
+    lappend inputs {*}[get_pins -quiet [$ram getName]/$pattern]
+  }
+  set pins {}
+  foreach start [get_fanin -to $inputs -flat -startpoints_only -only_cells] {
+    set driver [sta::sta_to_db_inst $start]
+    if {$driver eq "NULL" || ![[$driver getMaster] isSequential]} continue
+    if {[[$driver getMaster] isBlock] || [string match ICG* [[$driver getMaster] getName]]} continue
+    lappend pins [get_pins [$driver getName]/CLK]
+  }
+  if {![llength $pins]} {
+    mrt_fail "no clocked driver of [$ram getName]"
+  }
+  dict set ::mrt_sram_driver_pins [$ram getName] $pins
+  return $pins
 }
 
 # One line: the earliest and latest group of each lane, and of all lanes
@@ -333,15 +361,22 @@ proc mrt_balance_roots {block groups} {
   set master [[ord::get_db] findMaster $::env(MRT_BALANCE_BUF)]
   set tolerance $::env(MRT_BALANCE_TOLERANCE_PS)
   set arrivals [mrt_group_arrivals $groups]
-  set target [tcl::mathfunc::max {*}[dict values $arrivals]]
+  set register_arrivals {}
+  foreach group $groups {
+    if {[lindex $group 5] eq ""} {
+      lappend register_arrivals [dict get $arrivals [lindex $group 0]]
+    }
+  }
+  set target [tcl::mathfunc::max {*}$register_arrivals]
   set lines [list [mrt_spread_line balance_before_ps $arrivals] [format "balance_target_ps %.1f" $target]]
   set added 0
   set beside {}
   for {set round 0} {$round < 40} {incr round} {
     set early {}
     foreach group $groups {
-      lassign $group name inst input
-      set gap [expr {$target - [dict get $arrivals $name]}]
+      lassign $group name inst input output offset ram
+      set aim [expr {$ram eq "" ? $target : [dict get $::mrt_sram_aim $name]}]
+      set gap [expr {$aim - [dict get $arrivals $name]}]
       if {$gap > $tolerance} {
         # A delay buffer adds about 20 ps at SS: add fewer than the gap
         # asks for, and measure again.

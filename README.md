@@ -88,8 +88,8 @@ record, and `runs/closure.rst` the closure work by violation class.
   the lanes' sparse registers), not more buffers.
 - The top's post-route ECO (`make top-eco`) is written and was tried on the
   routed top 6. Its incremental route had not ended after 40 minutes, with
-  3,119 nets to reroute and 1,603 cells moved by legalization against the
-  183 buffers that its repairs reported. It is not a flow stage yet.
+  3,119 nets to reroute and 1,603 cells counted as added against the 183
+  buffers that its repairs reported. It is not a flow stage yet.
 - Top clock slew and port skew: the cause, wide leaf nets of the builder's
   trees over the lanes' sparse registers, is fixed at the clock tree of run
   "top 7", which has not been routed.
