@@ -137,8 +137,15 @@ finished its first pass after 105 minutes; the run was stopped. The SRAM
 pins are the largest class: the balance aimed each SRAM 10 ps ahead of its
 lane's group target rather than of the flops that drive it, and the flat
 timing of top 6 has an SRAM clocked 49.2 ps after one of its drivers. The
-balance now aims each SRAM at the mean arrival of the flops that drive its
-inputs, less the 10 ps lead. The D and SI misses come from the registers
+balance now aims each SRAM at the mean arrival of the top flops that
+drive its inputs, less the 10 ps lead. On the top built on the routed tile
+of run "tile 7" (run "top 8", taken to its clock tree only, scripts of
+commit 179dd05) the misses before repair went from 3,051 to 2,731 (SRAM
+pins 1,362, D 774, SI 559), hold before repair from -91.6 to -83.2 ps, and
+-37.4 ps after it (5,218 buffers). The SRAM pins hardly moved: their 50 ps
+of hold at FF stays, and the tile flops that drive the node SRAMs are not
+among the drivers that the balance sees, since the tile is a macro there.
+The D and SI misses come from the registers
 behind one lane root spreading over up to 100 ps, which only trees of our
 own over the lanes' sparse registers, and scan chains ordered by clock
 leaf after the tree, can take down.

@@ -192,6 +192,16 @@ records below the table give causes and fixes.
      -
      - 22,980 placed, 5,346 hold buffers at the tree
      -
+   * - top 8: top 7 with SRAMs aimed at their drivers, on the routed tile 7 views
+     - 432ac3f (tile 7 inside)
+     - clock tree
+     - +3.2 (clock tree, SS)
+     - 0
+     - -37.4 (clock tree, FF)
+     -
+     -
+     - 5,218 hold buffers at the tree
+     -
 
 Records: ``tile_first_synthesis.rst`` (cell count and window depth),
 ``placement.rst`` (both levels' placement runs) and ``backend.rst`` (scan,
