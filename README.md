@@ -29,8 +29,10 @@ PASS, 27 checks passing and the rest not applicable. The top is not signed off. 
 in a partial sign-off, and its last full sign-off, on run "top 5", was on
 the trial outline. Run "top 7", which carries the fixes for those classes,
 reached global route and was stopped there: its hold repair had not
-finished its first pass after 105 minutes. The state of every target is
-below; what is open stands in `signoff/pending` with its figure.
+finished its first pass after 105 minutes. Run "top 8", the top on the
+routed tile of run "tile 7", was taken to its clock tree only (setup
++3.2 ps, hold -37.4 ps at FF after the tree's repair). The state of every
+target is below; what is open stands in `signoff/pending` with its figure.
 
 ## Targets and results
 
