@@ -142,9 +142,15 @@ drive its inputs, less the 10 ps lead. On the top built on the routed tile
 of run "tile 7" (run "top 8", taken to its clock tree only, scripts of
 commit 179dd05) the misses before repair went from 3,051 to 2,731 (SRAM
 pins 1,362, D 774, SI 559), hold before repair from -91.6 to -83.2 ps, and
--37.4 ps after it (5,218 buffers). The SRAM pins hardly moved: their 50 ps
-of hold at FF stays, and the tile flops that drive the node SRAMs are not
-among the drivers that the balance sees, since the tile is a macro there.
+-37.4 ps after it (5,218 buffers). The SRAM pins hardly moved: their hold
+time is 50 ps at every corner in the SRAM views (55 ps with the 10% derate
+of a typical-only view), which a short path from a flop clocked with the
+SRAM needs four or five BUFx2 at FF to cover, and the tile flops that drive
+the node SRAMs are not among the drivers that the balance sees, since the
+tile is a macro there. Two steps follow from this for the next run: the
+top's hold repair may use the delay cells HB1xp67 to HB4xp67, which the
+flow's dont-use pattern for the xp cells bars today, and the SRAM lead
+goes to the 20 ps that review R8 allows.
 The D and SI misses come from the registers
 behind one lane root spreading over up to 100 ps, which only trees of our
 own over the lanes' sparse registers, and scan chains ordered by clock

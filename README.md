@@ -95,10 +95,13 @@ record, and `runs/closure.rst` the closure work by violation class.
 - Top clock slew and port skew: the cause, wide leaf nets of the builder's
   trees over the lanes' sparse registers, is fixed at the clock tree of run
   "top 7", which has not been routed.
-- SRAM clocks: in the flat timing of top 6 an SRAM is clocked up to
-  49.2 ps after a flop that drives it, where the plan allows 0 to 20 ps
-  before. The balance aims each SRAM 10 ps ahead of its lane's group
-  target, not of the flops that drive it.
+- SRAM clocks and hold: in the flat timing of top 6 an SRAM is clocked up
+  to 49.2 ps after a flop that drives it, where the plan allows 0 to 20 ps
+  before. The balance now aims each SRAM at the top flops that drive it,
+  but 1,362 SRAM input pins still miss hold at the clock tree of run
+  "top 8": the SRAMs' 50 ps hold time needs four or five BUFx2 a pin. The
+  delay cells HB1xp67 to HB4xp67, barred by the flow's dont-use list, and
+  the 20 ps SRAM lead that review R8 allows are the next steps.
 - The top has not been built on the routed tile of run "tile 7", and has no
   full sign-off on the frozen outline.
 
