@@ -151,6 +151,32 @@ tile is a macro there. Two steps follow from this for the next run: the
 top's hold repair may use the delay cells HB1xp67 to HB4xp67, which the
 flow's dont-use pattern for the xp cells bars today, and the SRAM lead
 goes to the 20 ps that review R8 allows.
+
+Both were tried on the clock tree of run "top 8" in a scratch folder, with
+a copy of the top's settings (SRAM lead 20 ps) and of its flow variables
+whose dont-use list was meant to free the HB cells alone. The bracketed
+pattern of that list matched no cell, so every xp cell was free, and the
+repairs used HB4xp67 (5,449 cells) and INVxp67 (35). The flow's files were
+not changed, so the figures below are of that trial only:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock tree of top 8
+     - flow settings
+     - xp cells free, SRAM lead 20 ps
+   * - hold at FF before and after the tree's repair
+     - -83.2 ps, -37.4 ps
+     - -86.3 ps, +5.2 ps
+   * - hold buffers (cells named hold)
+     - 5,218
+     - 3,196
+   * - setup at SS
+     - +3.2 ps
+     - +4.3 ps
+
+A top-only dont-use list that frees the HB cells by name, the 20 ps lead,
+and a routed run with sign-off are the next steps.
 The D and SI misses come from the registers
 behind one lane root spreading over up to 100 ps, which only trees of our
 own over the lanes' sparse registers, and scan chains ordered by clock

@@ -101,7 +101,10 @@ record, and `runs/closure.rst` the closure work by violation class.
   but 1,362 SRAM input pins still miss hold at the clock tree of run
   "top 8": the SRAMs' 50 ps hold time needs four or five BUFx2 a pin. The
   delay cells HB1xp67 to HB4xp67, barred by the flow's dont-use list, and
-  the 20 ps SRAM lead that review R8 allows are the next steps.
+  the 20 ps SRAM lead that review R8 allows are the next steps: a trial of
+  both at the clock tree of top 8 (outside the flow, `runs/closure.rst`)
+  closed hold there at +5.2 ps with 3,196 hold buffers, against -37.4 ps
+  with 5,218.
 - The top has not been built on the routed tile of run "tile 7", and has no
   full sign-off on the frozen outline.
 
