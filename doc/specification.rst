@@ -597,34 +597,107 @@ the inverse-transform block the south edge. The slices follow the lane order
 from west to east, and the tiles come in mirrored pairs. A pair is, from
 west to east: the even tile's row SRAM (MY, pins east), the even tile (R0),
 a column with both node SRAMs, the odd tile (MY) and the odd tile's row SRAM
-(R0, pins west). In the middle column the even tile's node SRAM lies above
-the middle line with its pins west (R0) and the odd tile's below it with its
-pins east (R180), so that both read-data pin groups face the tiles' node
-ports at mid-height. Each SRAM faces its tile across a channel of 6 um that
-holds its feeder and the hold buffers of its inputs, and the row SRAMs of
-neighbouring pairs stand back to back. The AHB slave, the synchronizers and
-the clock and reset entry take a strip 30 um wide at the west end.
+(R0, pins west). In the middle column the even tile's node SRAM lies 0.5 um
+above the middle line with its pins west (R0) and the odd tile's 0.5 um
+below it with its pins east (R180), so that both read-data pin groups face
+the tiles' node ports at mid-height. The row SRAMs are centred on the
+middle line, facing the row pins on the west edge of their tile. Each SRAM
+faces its tile across a channel of 6 um that holds its feeder and the hold
+buffers of its inputs, and the row SRAMs of neighbouring pairs stand back
+to back, 1 um apart. The AHB slave, the synchronizers and the clock and
+reset entry take a strip 30 um wide at the west end. The tiles are centred
+between strips of 6 um along the north and south edges, which hold the
+crossover of the odd lanes and, in the south, the clock trunk.
 
-The sizes below come from the first placement of both levels (runs "tile 3"
-and "top 1"). They replace the plan's first estimate of a 52 x 113 um tile
-and a 750 x 125 um die, because the tile is larger than the 26,000 cells
-that the requirements estimate.
+The sizes on the frozen outline follow from the tile, whose own size is
+derived in the next section. The floorplan scripts build them from the
+macros' sizes and the channel settings, and every run from "tile 6" and
+"top 6" on uses them.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
      - Size
+     - Derivation
    * - Row SRAM ``fakeram_256x128``
      - 16.72 x 84.0 um
+     - its LEF
    * - Node SRAM ``fakeram_256x64``
      - 16.72 x 42.0 um
+     - its LEF
    * - Tile
-     - 71.28 x 155.52 um, 46,129 cells, 6,086 um2 of cells at 56.6%
+     - 76.896 x 144.45 um
+     - "RTL freeze and outline" below
    * - Pair
-     - 216.72 um wide: three SRAM columns, two tiles and four 6 um channels
+     - 227.952 x 144.45 um
+     - 3 x 16.72 + 2 x 76.896 + 4 x 6
+   * - Core
+     - 944.838 x 156.6 um
+     - 30 + 4 x 227.952 + 3 x 1 = 944.808 wide and 144.45 + 2 x 6 = 156.45
+       tall, rounded up to the 0.054 um site and the 0.27 um row
    * - Die
-     - 901 x 169 um, four pairs and the 30 um west strip (5.3:1)
+     - 945.918 x 157.68 um, 149,152 um2 (6.00:1)
+     - the core and 0.54 um on each side
+
+The macros are placed on the site and row grid, which moves each channel
+by a few hundredths of a micron. On the trial outline, with the same
+floorplan script, the own report of run "top 5" measured the 16 channels
+at 5.958 to 6.050 um and the west strip at 30.0 um. No two tiles face each
+other across a plain channel, since every tile has an SRAM column on each
+side, so the limit of 10 um on plain channels has nothing to apply to.
+
+A tile's core is sized for 58% utilization at the floorplan. In the routed
+tile of run "tile 7", hold and clock buffers have brought its 50,668 cells
+to 6,538.6 um2, and its own report gives 60.7%. At the top the core outside
+the macros is 147,962 - 8 x (11,107.6 + 1,404.5 + 702.2) = 42,247 um2, and
+the top's own cells of run "top 6" (37,626 cells, 4,515.7 um2) fill 11% of
+it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - North
+     - South
+     - West
+     - East
+     - Total
+   * - ``mrt_tile`` (R0), on M5 north and south and M4 west and east
+     - 44
+     - 34
+     - 367
+     - 73
+     - 518
+   * - ``mrt_top``, on M7 north and south and M6 west
+     - 352
+     - 144
+     - 203
+     - 0
+     - 699
+
+A tile has its context and residual lanes on the north edge
+(2 + 8 + 2 + 32 = 44). Its south edge holds the sample lane (18), with the
+clock, the reset, ``scan_en``, ``scan_mode`` and six chains in and out (16).
+The west edge holds the row links (129 pins in, 130 out) and the
+configuration (108), and the east edge ``node_data`` (64), ``node_read``
+and ``node_addr`` (9). The row pins are the densest: the 129 inputs share
+38.6 um of the west edge, a pin every 0.30 um, or about six M4 tracks.
+The top has eight of each lane (8 x 44 and 8 x 18). Its west edge holds
+the AHB slave (91), the clocks and resets (4) and 53 scan chains (108). The
+integration notes give the order of the top's pins along each edge.
+
+A tile is tall and narrow. ``ctx`` and ``res`` pins lie on its north edge
+under their top ports, ``smp`` pins and ``core_clk`` on its south edge,
+``row_`` pins on its west edge and ``node_`` pins at mid-height on its east
+edge (edges as in R0). Mirroring reverses the bit order of an odd tile's
+lanes, so the top crosses those lanes over on M6 and M7 in the strips north
+and south of the tile. Inside the tile the reconstruct unit sits under the
+north edge in a region across the full width, the tree walker in a region
+by the node pins that takes the east quarter, and the window file in the
+middle, in a region of three quarters of the width, with the predictors
+and the property unit around it. The window file of run "tile 7" lies in
+57.4 x 81.5 um, 43.1% of the core.
 
 RTL freeze and outline
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -644,8 +717,11 @@ utilization the tile's core is 10,864 um2. The tile's die is its core plus
 for a tile die of w x h um: the core margins, the west strip, three gaps
 of 1 um between pairs, and in each pair three SRAM columns, two tiles and
 four channels, over a tile with a 6 um strip north and south. Setting
-W = 6 H with (w - 1.08)(h - 1.08) = 10,864 and rounding the core to the
-site and row grid gives:
+W = 6 H with (w - 1.08)(h - 1.08) = 10,864 gives a tile core of about
+75.8 x 143.4 um, a height over width of about 1.89, which the flow takes as
+1.891. The tile's floorplan then
+rounds the core up to the site and row grid, and the top's does the same
+with its own core:
 
 .. list-table::
    :header-rows: 1
@@ -653,33 +729,32 @@ site and row grid gives:
    * - Item
      - Size at RTL freeze
    * - Tile core
-     - 75.816 x 143.37 um (height over width 1.891)
+     - 75.816 x 143.37 um, 10,869.7 um2 (58.0% for 6,301.3 um2 of cells)
    * - Tile
      - 76.896 x 144.45 um
    * - Die
      - 945.918 x 157.68 um, 149,152 um2 (6.00:1)
 
-Runs up to "tile 5" and "top 5" were built on the trial outline above (a
-tile of height over width 2.2 and a die of 901 x 169 um). Runs "tile 6"
-and "top 6" take the frozen outline.
-
-A tile is tall and narrow. ``ctx`` and ``res`` pins lie on its north edge
-under their top ports, ``smp`` pins and ``core_clk`` on its south edge,
-``row_`` pins on its west edge and ``node_`` pins at mid-height on its east
-edge (edges as in R0). Mirroring reverses the bit order of an odd tile's
-lanes, so the top crosses those lanes over on M6 and M7 in the strips north
-and south of the tile. Inside the tile the reconstruct unit sits under the
-north edge, the tree walker by the node pins, and the window file in the
-middle with the predictors and the property unit around it.
+The plan's first estimate, a tile of about 52 x 113 um in a die of about
+750 x 125 um, assumed the requirements' 26,000 cells a tile. The first
+placements (runs "tile 3" and "top 1") used a trial outline with a tile of
+71.28 x 155.52 um and a die of 901 x 169 um (5.3:1), and runs up to
+"tile 5" and "top 5" were built on it. Runs "tile 6" and "tile 7" and
+runs "top 6" to "top 8" take the frozen outline.
 
 Budgets at the tile boundary
 ----------------------------
 
-The lanes keep 60 ps of each budget for the top (its port buffer, wire,
-crossover and the spread of clock arrival), so the tile's constraints use
-615 ps for ``ctx`` and ``res`` and 505 ps for ``smp``. The links to the slice
-are split so that the two halves fit one period less uncertainty and
-derate.
+The lane budgets at the top's ports are 555 ps for ``ctx`` and ``res`` and
+445 ps for ``smp``, in and out. The lanes pass through the top with one
+buffer at each port and no register, and the top keeps 60 ps of each
+budget for its port buffer, its wire, the crossover of the odd lanes and
+the spread of clock arrival between lanes. The tile's constraints therefore
+use 555 + 60 = 615 ps for ``ctx`` and ``res`` and 445 + 60 = 505 ps for
+``smp``. The links to the slice are split so that the two halves fit one
+period less the setup uncertainty, for example 1,111 - 30 - 450 = 631 ps
+for an input. As at the top, every budget counts from the mean clock
+arrival at the tile's own registers.
 
 .. list-table::
    :header-rows: 1
@@ -687,30 +762,152 @@ derate.
    * - Link
      - Top's part
      - Tile's part
-   * - ``node_data``, ``row_in_*``, ``cfg_*`` inputs
+   * - ``node_data``, ``row_in_*``, ``cfg_*`` inputs, ``core_rst_n``
      - 450 ps as the tile's input delay: SRAM clock to output 218 ps plus
        10% derate (240 ps), channel wire and buffer, and up to 20 ps of
        clock skew
      - 631 ps from the pin to the capturing flop
-   * - ``node_addr``, ``node_read``, ``row_out_*``, ``cfg_*`` outputs
+   * - ``node_addr``, ``node_read``, ``row_out_*``, ``row_credit``,
+       ``cfg_*`` outputs
      - 400 ps as the tile's output delay: feeder multiplexer, wire and the
        SRAM's 50 ps setup plus 10%
      - 681 ps from the launching flop to the pin
 
 All of these are registered at the tile's side, so the tile's part is a
-flop and a wire, with several hundred picoseconds to spare.
+flop and a wire. The tile of run "tile 7" meets every budget in its own
+sign-off, with +14.5 ps of setup at SS and +7.9 ps of hold at FF over all
+of its paths. The minimum delays are zero on both sides, so hold across
+the boundary is only seen on flat timing. On run "top 6" with the tile of
+run "tile 6", flat timing read -31.6 ps of hold at FF on tile outputs into
+the top's SRAM feeders and node SRAM enables, and that tile's port
+registers spread over 34.0 ps at SS inside the top against 25 ps.
 
 Clocking
 --------
 
-``core_clk`` enters at the west edge and runs on M6 and M7 to the middle of
-the die, then branches as a balanced tree to the four pairs and on to each
-tile's clock pin, each SRAM and the feeders. The top's tree aims each tile
-pin earlier than the top's own sinks by the tile's insertion delay. The
-SRAM clock pins are taken off the macro tree and hung on the register tree
-after clock tree synthesis, no later than and within 20 ps of the tile
-flops that drive their inputs, which keeps hold repair on their 50 ps hold
-to a few buffers an input. Flops on port paths at each level lie within 25
-ps of their mean at SS and FF, and every ``core_clk`` sink across the
-hierarchy within 100 ps on flat timing. ``fab_clk`` stays in the west strip.
-Clock trees are not built yet.
+Three skew targets hold, each at SS and FF:
+
+- At each level, the flops on port paths arrive within 25 ps of their mean.
+- Each SRAM clock pin arrives no later than, and within 20 ps of, the flops
+  that drive its inputs. This keeps hold repair on the SRAMs' 50 ps hold
+  time to a few buffers an input.
+- Every ``core_clk`` sink across the hierarchy lies within 100 ps, on flat
+  timing.
+
+``core_clk`` and ``fab_clk`` enter at the west edge. We tried the tree
+builder's own balancing first (run "top 3"). It put the top's registers
+200 to 370 ps behind the tiles', and its tree over the eight tile pins
+alone spread them over 200 ps. The top therefore builds the upper part of
+its tree itself (``flow/scripts/top_clock.tcl``) and leaves the builder
+only the small trees below each root.
+
+Top
+~~~
+
+The top's ``core_clk`` tree is built in five steps:
+
+#. The trunk, a line of ``BUFx12f`` buffers no more than 80 um apart, runs
+   from the pin 10 um into the core, down the west strip to the middle of
+   the strip south of the tiles, and along that strip to the middle of the
+   eight tile clock pins. Each tile pin sits at the middle of its tile's
+   south edge, so the middle lies halfway between the pins of lanes 0 and
+   7, at about x = 488 um. The trunk is then about 10 + 83 + 477 = 570 um
+   long, with nine buffers.
+#. A balanced binary tap tree along the south strip splits the tile pins
+   in halves at each level. The pins lie symmetrically about the middle,
+   so every branch from the trunk to a tap has the same length and the
+   same buffers. Each of the eight taps sits beside its tile's pin.
+#. Every top register and clock gate joins the lane whose tile pin is
+   nearest. A lane's tap drives one root for the tile pin, one for the
+   lane's clock gates, one for its ungated registers and one beside each
+   of its two SRAM clock pins. The builder then makes a tree under each
+   root net and each gated net, with leaves of 20 sinks within 30 um, and
+   balances none of them against the others.
+#. A lane has only 45 to 60 ungated registers and 33 to 128 behind each
+   gate, spread over the whole lane, and the builder left some of their
+   leaf nets up to 174 um wide. A leaf net whose sinks span more than
+   60 um is split into clusters no wider than 30 um, each on a copy of the
+   net's driver at its centre, hung on the driver's own input net so that
+   its registers keep the depth of their neighbours'.
+#. Delay buffers (``BUFx2``) ahead of the roots, and ahead of each clock
+   gate, which is a group of its own, bring every group's mean arrival at
+   SS to within 8 ps of the latest register group's. A tile's group counts
+   as its pin's arrival plus the rising ``max_clock_tree_path`` of the
+   tile's slow view (265 ps at SS in the views of run "tile 4"), since the
+   tile's port registers sit at the late end of its tree. An SRAM root is
+   aimed 20 ps ahead of the mean arrival of the top flops that drive the
+   SRAM's address, data, write enable and chip enable. The tile flops that
+   drive a node SRAM are not seen by this aim, because the tile is a macro
+   at the top.
+
+``fab_clk`` has a tree of the builder's in the west strip. At the top the
+clock nets route on M4 to M7.
+
+Tile
+~~~~
+
+The tile's tree is the builder's, from the ``core_clk`` pin at the middle
+of the south edge, with a ``BUFx12f`` root, ``BUFx4`` to ``BUFx12f``
+buffers and leaves of 20 flops within 30 um. Leaves of 30 flops within
+40 um slewed 74 ps at TT in run "tile 4", against 60 ps. The tile registers
+its reset at the pin, so that the flops behind the reset do not count as
+port registers. After the tree is built, the stage takes out, one at a time, a
+delay buffer that the builder put ahead of port registers that all arrive
+more than 10 ps after their mean, as long as that lowers their spread. In
+run "tile 7" it took out one such buffer, ahead of 106 port registers, and
+the spread fell from 28.7 to 24.4 ps. The tile's clock nets route on M4
+and M5.
+
+Results
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Target
+     - Measured
+     - Run
+   * - tile clock slew at TT
+     - 60 ps
+     - 49.6 ps
+     - "tile 7", sign-off
+   * - tile port registers about their mean at SS
+     - 25 ps
+     - 24.3 ps
+     - "tile 7", sign-off
+   * - top balance, group means at SS
+     - within 8 ps
+     - 1,011.8 to 1,039.2 ps
+     - "top 7", clock tree, placement estimate
+   * - top register clock nets wider than 60 um
+     - none
+     - 1 of 589 (51 of 524 in run "top 6")
+     - "top 7", clock tree
+   * - top hold at FF after the tree's repair
+     - 0
+     - -37.4 ps with 5,218 hold buffers; +5.2 ps with 3,196 in a trial
+       with the delay cells free and the 20 ps SRAM lead
+     - "top 8", clock tree, placement estimate
+   * - top clock slew at TT
+     - 60 ps
+     - 304.0 ps on 205 pins
+     - "top 6", partial sign-off
+   * - top port registers about their mean at SS
+     - 25 ps (sign-off's bar 55.6 ps)
+     - 66.6 ps in sign-off, 85.2 ps on flat timing
+     - "top 6", partial sign-off and flat timing with "tile 6"
+   * - every ``core_clk`` sink, flat
+     - 100 ps
+     - 178.2 ps at SS
+     - "top 6" with "tile 6", flat timing
+   * - SRAM clock against its drivers, flat
+     - 0 to 20 ps ahead
+     - up to 49.2 ps behind, window 61.3 ps
+     - "top 6" with "tile 6", flat timing
+
+The tile meets its targets. The top's routed figures are those of run
+"top 6", whose leaf nets were not yet split and whose SRAMs were aimed at
+their lane's target rather than at their drivers. The tree with both has
+been built only to its clock tree stage (runs "top 7" and "top 8") and not
+routed, so its slew, skew and flat figures are still open.

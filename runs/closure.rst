@@ -175,8 +175,57 @@ not changed, so the figures below are of that trial only:
      - +3.2 ps
      - +4.3 ps
 
-A top-only dont-use list that frees the HB cells by name, the 20 ps lead,
-and a routed run with sign-off are the next steps.
+Run "top 9" (scripts of the commit that adds this record, on the tile 7
+views, from the placement of top 8) takes both into the flow. The top's
+settings narrow the platform's xp pattern to the letters other than HB
+(``A*xp*``, ``HA*xp*``, ``I*xp*`` and so on), so that HB1xp67 to HB4xp67
+alone are freed, at the top only and from the clock tree on; the stage
+stops if the pattern it narrows is gone from the list. With the delay
+cells a buffer covers about 39 ps at FF, so the clock tree stage repairs
+to the full 35 ps margin on placement parasitics, and global route, whose
+repair reroutes after every change, repairs below 30 ps only:
+
+.. code-block:: text
+
+   4_cts  RSZ-0046 Found 8000 endpoints with hold violations.
+          final | 2 | 3496 | 0 | +0.8% | 35.013 | 0.000
+   5_1_grt RSZ-0046 Found 1104 endpoints with hold violations.
+          final | 11 | 9 | 0 | +0.2% | 28.947 | 0.000
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top, on the tile 7 views
+     - top 8, clock tree
+     - top 9, clock tree
+     - top 9, global route
+   * - setup at SS
+     - +3.2 ps
+     - +1.4 ps
+     - -122.5 ps before repair, +1.7 ps after
+   * - hold at FF before repair, after it
+     - -83.2 ps, -37.4 ps
+     - -86.3 ps, +15.7 ps
+     - -52.3 ps, +15.8 ps
+   * - hold buffers inserted
+     - 5,218 (cells named hold)
+     - 3,496 (RSZ-0032)
+     - 9
+   * - repair time
+     - stopped at the 30% limit
+     - about 5 minutes
+     - about 25 minutes
+   * - global route overflow
+     -
+     -
+     - none
+
+The tree's repair reached +35.0 ps; legalization and the mirroring that
+follows it leave +15.7 ps, worst on lane 4's row feeder, where the
+``read_clk`` and ``writeback_clk`` gates sit behind split copies of one
+root buffer with 29 and 57 ps of delay. The balance equalizes them at SS,
+and at FF the delay buffers and the wires scale differently, so the gates
+differ by about 40 ps there.
 The D and SI misses come from the registers
 behind one lane root spreading over up to 100 ps, which only trees of our
 own over the lanes' sparse registers, and scan chains ordered by clock

@@ -10,6 +10,20 @@ set ::env(MRT_CTS_CLUSTER_DIAMETER) 30
 # Leaf nets wider than this are split into clusters (top_clock.tcl).
 set ::env(MRT_CTS_SPLIT_UM) 60
 
+# Hold buffers. The platform's list bars every xp cell, the HB delay cells
+# among them. At the top's clock tree, with 1,388 SRAM input pins and the
+# scan paths between lanes under hold, repair with buffers alone stopped at
+# -37.4 ps at the 30% limit (run "top 8", 5,218 buffers); with the HB cells
+# free and a 20 ps SRAM lead, a trial on the same placement closed hold at
+# +5.2 ps (runs/closure.rst). Only the top frees them, and only from the
+# clock tree stage on: the tile and both syntheses keep the platform's list.
+set mrt_xp_all {*xp*_ASAP7*}
+set mrt_xp_but_hb {A*xp*_ASAP7* HA*xp*_ASAP7* I*xp*_ASAP7* M*xp*_ASAP7* N*xp*_ASAP7* O*xp*_ASAP7* X*xp*_ASAP7*}
+if {[lsearch -exact $::env(DONT_USE_CELLS) $mrt_xp_all] < 0} {
+  error "backend: no '$mrt_xp_all' in DONT_USE_CELLS to narrow: $::env(DONT_USE_CELLS)"
+}
+set ::env(DONT_USE_CELLS) [lreplace $::env(DONT_USE_CELLS) {*}[lrepeat 2 [lsearch -exact $::env(DONT_USE_CELLS) $mrt_xp_all]] {*}$mrt_xp_but_hb]
+
 # Repair margins in ps
 # Hold lost 22 ps on the scan paths between lanes from global route (+9.0
 # at FF with a margin of 10) to the extracted final database (-12.6) in run
@@ -22,8 +36,16 @@ set ::env(SETUP_SLACK_MARGIN) 0
 # global route in run "top 6" (+1.3 to -20.2 ps at FF), and the ECO stage
 # on the routed database did not finish its route in a trial on that run
 # (3,119 nets to reroute), so global route repairs to a wider margin.
-if {$::env(MRT_STAGE) eq "5_1_grt"} {
+# With the HB cells free the clock tree stage, on placement parasitics and
+# without the incremental reroute that made the repair at global route of
+# run "top 7" take over 105 minutes (7,834 endpoints under 35 ps), repairs
+# to the wide margin, and global route repairs only what its estimate
+# took below 30 ps.
+if {$::env(MRT_STAGE) eq "4_cts"} {
   set ::env(HOLD_SLACK_MARGIN) 35
+}
+if {$::env(MRT_STAGE) eq "5_1_grt"} {
+  set ::env(HOLD_SLACK_MARGIN) 30
 }
 
 # Routing
@@ -45,4 +67,7 @@ set ::env(MRT_CTS_TRUNK) 1
 set ::env(MRT_TRUNK_SPACING_UM) 80
 set ::env(MRT_BALANCE_BUF) BUFx2_ASAP7_75t_L
 set ::env(MRT_BALANCE_TOLERANCE_PS) 8
-set ::env(MRT_SRAM_LEAD_PS) 10
+# The SRAMs' 50 ps hold time (55 with the derate) against the fast tile and
+# top flops that drive them: 10 ps left 1,362 SRAM pins under hold at the
+# tree of run "top 8"; 20 was the trial's setting.
+set ::env(MRT_SRAM_LEAD_PS) 20
