@@ -26,6 +26,7 @@ model-test:
 -include flow/flow.mk
 -include flow/reports.mk
 -include flow/flat.mk
+-include flow/views.mk
 
 # sign-off runs
 signoff-quick:

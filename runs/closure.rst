@@ -211,10 +211,10 @@ repair reroutes after every change, repairs below 30 ps only:
      - 5,218 (cells named hold)
      - 3,496 (RSZ-0032)
      - 9
-   * - repair time
+   * - stage time at 8 threads
      - stopped at the 30% limit
-     - about 5 minutes
-     - about 25 minutes
+     - 23 minutes, the whole stage
+     - 38 minutes, of them about 23 in hold repair
    * - global route overflow
      -
      -
