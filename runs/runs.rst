@@ -202,6 +202,16 @@ records below the table give causes and fixes.
      -
      - 5,218 hold buffers at the tree
      -
+   * - top 9: top 8 with the delay cells free from the clock tree on, a 20 ps SRAM lead, hold margin 35 ps at the tree and 30 at global route
+     - 432ac3f (tile 7 inside)
+     - detailed route, cut off in the second router pass when its machine was shut down
+     - +1.7 (global route, SS)
+     - 0
+     - +15.8 (global route, FF)
+     - 0
+     - 6,065 at 20% of the router's second pass (7,047 after the first)
+     - 3,496 hold buffers at the tree, 9 at global route
+     -
 
 Records: ``tile_first_synthesis.rst`` (cell count and window depth),
 ``placement.rst`` (both levels' placement runs) and ``backend.rst`` (scan,

@@ -114,6 +114,7 @@ record, and `runs/closure.rst` the closure work by violation class.
 |---|---|
 | `doc/specification.rst` | the design, schedule, arithmetic, field widths, floorplan and clocking |
 | `doc/interface.rst` | ports and registers of both levels, word formats, resets, simultaneous events |
+| `doc/integration.rst` | integration notes: outline and abutment, pins, layers and blockages, power feed, clocks, port timing, resets, scan, SRAM estimates |
 | `doc/design_review.rst` | review findings with the test or run that covers each |
 | `runs/` | the run table and a record of each run that decided something |
 
@@ -159,6 +160,28 @@ Other targets:
 | `make mutants-replay` | the sign-off survivors replayed on copies of the RTL, with the clock gate checker and reset-x |
 | `make top-eco` | the post-route ECO on a routed top, by hand (not a flow stage yet) |
 | `make flat-timing`, `flat-timing-test` | flat timing and clock skew across the hierarchy in sta |
+| `make views`, `views-test`, `views-excerpts` | the hand-off views of both levels from the routed databases and sign-off results, the check that every view is there and not empty (and its bad-input test), and the timing excerpts in `runs/` |
 
 Each flow stage writes its database under `build/` and is redone when the
 content of its inputs changes. `build/` may be a link to a cache folder.
+
+## Hand-off views
+
+`make views`, after `make signoff`, writes the views that an integrator
+takes, for each level, under `build/views/LEVEL/` (not committed):
+
+| View | File |
+|---|---|
+| layout | `LEVEL.gds` (the top with the tile's GDS in place) |
+| abstract | `LEVEL.lef` |
+| timing model at SS, TT and FF | `LEVEL_slow.lib`, `LEVEL_typical.lib`, `LEVEL_fast.lib`, each written in an OpenROAD session of its own |
+| sign-off netlist | `LEVEL.v` |
+| parasitics at SS, TT and FF | `LEVEL_slow.spef`, `LEVEL_typical.spef`, `LEVEL_fast.spef`, as sign-off extracted them |
+| constraints per mode | `LEVEL_func.sdc`, `LEVEL_shift.sdc`, as sign-off resolves them |
+| timing reports | `reports/MODE_slow.rpt` and `reports/MODE_fast.rpt`: setup and hold per path group and the worst paths |
+
+`build/views/MANIFEST` lists every file with its size and SHA-256. The
+committed excerpts of the reports are `runs/timing_mrt_tile.rst` and
+`runs/timing_mrt_top.rst`; each names the run that it comes from.
+`doc/integration.rst` gives the outline, pins, layers, power feed, clocks,
+port timing, resets and scan of both levels.
