@@ -240,6 +240,64 @@ incremental route had reached 40% of its first pass, with 1,521
 violations, after 40 minutes when it was stopped. It stays a hand-run
 target (``make top-eco``) until that is understood.
 
+Run "top 10": the whole flow on the routed tile
+-----------------------------------------------
+
+The machine of run "top 9" was shut down while its detailed route was in
+its second pass, and the build cache went with it. From the committed
+files, ``make -f flow/flow.mk layout MRT_THREADS=8`` rebuilt the tile and
+then the top from synthesis on (the top's detailed route was restarted at
+14 threads, ``make -f flow/flow.mk top-route MRT_THREADS=14``, with the
+same inputs). The scripts are those of run "top 9".
+
+The rebuilt tile repeats run "tile 7" figure for figure in the flow's
+final report (setup +14.5 ps at SS, hold +7.9 ps at FF, 50,668 cells,
+6,538.6 um2, 17.5% SLVT), and ``signoff run signoff/mrt_tile.toml``
+gives ``SIGNOFF PASS mrt_tile: 27 passed`` on it again. Run "top 10" is
+the top on its views, placed from its own synthesis rather than from the
+placement of run "top 8", so its global route differs from that of run
+"top 9":
+
+.. code-block:: text
+
+   4_cts   RSZ-0046 Found 8000 endpoints with hold violations.
+           final | 2 | 3496 | 0 | +0.8% | 35.013 | 0.000
+   5_1_grt RSZ-0046 Found 467 endpoints with hold violations.
+           final | 0 | 247 | 0 | +0.0% | 25.465 | 0.000
+   5_2_route DRT-0199 Number of violations = 6464, 563, 212, 51, 45, 0
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top 10, on the rebuilt tile 7
+     - clock tree
+     - global route
+     - detailed route and final (flow extraction)
+   * - setup at SS
+     - +1.4 ps
+     - -147.4 ps before repair, +1.3 ps after
+     - +2.6 ps
+   * - hold at FF
+     - -86.3 ps before repair, +15.7 ps after
+     - -51.1 ps before repair, +25.5 ps after
+     - +1.0 ps (+11.9 ps at SS)
+   * - buffers inserted
+     - 3,496 hold buffers
+     - 686 for setup and design rules, 247 for hold
+     -
+   * - overflow or violations
+     -
+     - no overflow
+     - 0 router violations after 6 passes, 61 minutes at 14 threads
+   * - top cells
+     -
+     -
+     - 30,005, 4,172.0 um2, 9.1% SLVT
+
+Hold loses 24.5 ps between global route and the flow's extraction after
+detailed routing, and ends positive without a post-route repair. Sign-off's
+figures on this database follow under "Full top sign-off".
+
 Tile electrical
 ---------------
 

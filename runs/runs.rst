@@ -212,6 +212,16 @@ records below the table give causes and fixes.
      - 6,065 at 20% of the router's second pass (7,047 after the first)
      - 3,496 hold buffers at the tree, 9 at global route
      -
+   * - top 10: the scripts of top 9, the whole flow from synthesis on the rebuilt tile 7 (tile 7 rebuilt on a new machine gives the same figures and SIGNOFF PASS again)
+     - 432ac3f (tile 7 inside)
+     - GDS, full sign-off (FAIL: hold, IR drop; open pending rows)
+     - +19.5 (sign-off, SS)
+     - 0
+     - -2.1 (sign-off, FF, 2 endpoints)
+     - 0
+     - 0 (router)
+     - 30,005 own
+     - die 945.918 x 157.68 um
 
 Records: ``tile_first_synthesis.rst`` (cell count and window depth),
 ``placement.rst`` (both levels' placement runs) and ``backend.rst`` (scan,
