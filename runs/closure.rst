@@ -295,8 +295,76 @@ placement of run "top 8", so its global route differs from that of run
      - 30,005, 4,172.0 um2, 9.1% SLVT
 
 Hold loses 24.5 ps between global route and the flow's extraction after
-detailed routing, and ends positive without a post-route repair. Sign-off's
-figures on this database follow under "Full top sign-off".
+detailed routing, and ends positive without a post-route repair.
+
+Full top sign-off
+~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/mrt_top.toml --record -j 8`` on run "top 10", at
+commit f46d296, took 77 minutes and ended in ``SIGNOFF FAIL``: 25 checks
+pass (DRC, LVS, equivalence, RTL, gate-level simulation, structure,
+bench, coverage, mutants, routing, electrical, power, grid, placement,
+corners, parasitics, sdc, constraints, exceptions, macros, levels, goals,
+size, design, lock), four fail:
+
+.. code-block:: text
+
+   FAIL  slack      hold/func/FF: -0.002091 ns, res_data[125] to g_lane[3].u_tile/res_data[29]; 2 of 13550 endpoints miss
+                    pending/setup/*: nothing fails under the pending row mrt_top:slack:setup/*: remove the row
+   FAIL  clocks     pending/slew/*, pending/port_skew/*: nothing fails under the pending rows: remove the rows
+   FAIL  ir         drop/VDD: 1.8021 % (at most 1.75), 12.6 mV at clkbuf_0_core_clk_free_5 (695.358, 67.77)
+                    drop/VSS: 1.7693 % (at most 1.75), 12.4 mV at clkbuf_0_core_clk_gates_5 (615.222, 61.56)
+   FAIL  crossings  48 crossings with no [[crossing]] entry: scan_in[47] (asynchronous) to g_lane[7].u_tile.scan_in[5] (core_clk)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - run "top 6" (partial sign-off)
+     - run "top 10" (full sign-off)
+   * - setup in mode func at SS
+     - -170.4 ps (scan inputs)
+     - +19.5 ps
+   * - hold at FF
+     - -20.2 ps, 100 endpoints
+     - -2.1 ps, 2 endpoints
+   * - clock slew at TT (limit 60 ps)
+     - 304.0 ps on 205 pins
+     - 22.1 ps, no pin over
+   * - core_clk port skew at SS (limit 55.6 ps)
+     - 66.6 ps
+     - 36.9 ps
+   * - static drop, VDD and VSS (limit 1.75%)
+     - within
+     - 1.80% and 1.77%
+   * - power
+     - 97.8 mW (run "top 5", trial outline)
+     - 98.4 mW
+
+The setup, slew and port skew rows of ``signoff/pending`` are removed in
+the commit that records this run. The crossings are the scan inputs into
+the tiles in mode func: the constraints leave their setup out of that mode,
+so sign-off takes them as asynchronous, and inside the tile no flop selects
+its scan input while ``scan_en`` is low, which case analysis can't see
+through the tile's timing view. The configuration lists them as a static
+crossing in mode func with that reason, and ``signoff run --only
+crossings`` then passes (its note: listed with a reason, and not
+verified). Hold and the static drop stand in ``signoff/pending`` with
+their figures; the drop is worst at root buffers of the clock tree and the
+balance's delay buffers beside them.
+
+The flat timing of the same netlists (``make flat-timing``) fails 27 of
+60 figures, against 37 of 60 on run "top 6": clock spread 140.6 ps at SS
+against 100 (178.2 ps on top 6), the top's port register spread 57.5 ps
+against 25 (85.2 ps), the tile's 21.7 ps (34.0 ps, now within), the SRAM
+window 59.9 ps against 20 (61.3 ps), and hold -23.0 ps at FF at the tile
+inputs, where sign-off on the tile's fast Liberty view reads -2.1 ps. That
+difference, about 21 ps of hold at the tile's inputs that the fast view
+does not show, has not yet been read.
+
+The own checks on the routed top 10: ``make scan-shift-top`` passes (53
+chains, 4,590 top and 34,296 tile flops on chains), ``make reports
+REPORT_STAGE=6_final`` passes (SLVT 9.15% at the top, 17.5% in the tile).
 
 Tile electrical
 ---------------
