@@ -16,37 +16,39 @@ AHB-Lite slave for trees and group headers. The kit is ASAP7, with
 The tile after routing (run "tile 7" in `runs/runs.rst`, on the outline
 fixed at RTL freeze): the reconstruct unit under the north edge, the window
 file in the middle with the weighted predictor around it, the walker by the
-node pins on the east edge. The routed top of run "top 6", on the same
-outline with a tile of run "tile 6" inside, is below: the eight tiles in
-mirrored pairs with their row and node SRAMs, the feeders beside the SRAMs
-and the AHB slave in the west strip.
+node pins on the east edge. The routed top of run "top 10", on the same
+outline with that tile inside, is below: the eight tiles in mirrored pairs
+with their row and node SRAMs, the feeders beside the SRAMs and the AHB
+slave in the west strip.
 
 ![Top routed: tiles (grey), row SRAMs (green), node SRAMs (blue), feeders and slices (orange), AHB slave (pink)](runs/mrt_top_routed.png)
 
 The tile is signed off on the frozen outline: run "tile 7" gives SIGNOFF
-PASS, 27 checks passing and the rest not applicable. The top is not signed off. Its last routed run,
-"top 6", failed setup on the scan inputs, hold, clock slew and port skew
-in a partial sign-off, and its last full sign-off, on run "top 5", was on
-the trial outline. Run "top 7", which carries the fixes for those classes,
-reached global route and was stopped there: its hold repair had not
-finished its first pass after 105 minutes. Run "top 8", the top on the
-routed tile of run "tile 7", was taken to its clock tree only (setup
-+3.2 ps, hold -37.4 ps at FF after the tree's repair). The state of every
-target is below; what is open stands in `signoff/pending` with its figure.
+PASS, 27 checks passing and the rest not applicable, and did so again when
+it was rebuilt from the committed files on a new machine, figure for
+figure. The top is not signed off. Run "top 10", the whole flow from
+synthesis on that tile's routed views, routes with 0 violations, and its
+full sign-off passes 25 checks, DRC, LVS, equivalence, gate-level
+simulation and mutants among them. It misses hold at FF by 2.1 ps on two
+tile inputs and the static drop limit by 0.05% (1.80% on VDD against
+1.75%), and the own flat timing across the hierarchy fails 27 of 60
+figures (clock spread 140.6 ps against 100, SRAM window 59.9 ps against
+20). Setup, clock slew and port skew, open since run "top 6", are met. The
+state of every target is below; what is open stands in `signoff/pending`
+with its figure.
 
 ## Targets and results
 
 Figures come from the runs named. The RTL is frozen at commit 432ac3f's
 `rtl/`. Run "tile 7" is that RTL on the frozen outline, built by the
-scripts of commit ad63044 and signed off at commit b311740. Run
-"top 6" was built by the scripts of commit 7f73d32 on views of the tile of
-run "tile 6" written from its global-route database (the record in
-`runs/backend.rst` gives the commands), and had a partial sign-off at
-commit cd717f9. Run "top 7" (scripts of commit 4860ee8) was built on the
-views of the routed tile of run "tile 6". Top figures of the checks that
-run "top 6" did not reach are those of run "top 5" (trial outline, scripts
-of commit 631ae5e, sign-off at commit d199c06). `runs/` has each run's
-record, and `runs/closure.rst` the closure work by violation class.
+scripts of commit ad63044 and signed off at commit b311740; rebuilt by the
+scripts of commit fd2e201 (unchanged for the tile) it gave the same
+figures and SIGNOFF PASS at commit f46d296. Run "top 10" was built by the
+scripts of commit fd2e201 (`make -f flow/flow.mk layout`, the top's
+detailed route at 14 threads) on the views of that rebuilt tile, and
+signed off at commit f46d296; its flat timing and own checks ran on the
+same results. Top figures from earlier runs name them. `runs/` has each
+run's record, and `runs/closure.rst` the closure work by violation class.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
@@ -56,57 +58,52 @@ record, and `runs/closure.rst` the closure work by violation class.
 | Coverage | 90% lines and branches | met at both levels | tile 7 sign-off, top `--only coverage` in CI | met |
 | Mutants caught | 85% of 30, 70% of 20 | tile 100% and 90%, top 90% and 95% | `signoff --only mutants` | met, survivors listed |
 | Four-state reset simulation | no unknown control output | 44 tile and 391 top signals known | `make reset-x` | met |
-| Scan shift through every chain | every chain whole | 6 tile chains (tile 7, routed netlist), 53 top chains (top 5) | `make scan-shift-tile`, `scan-shift-top` | met; no routed top of the frozen outline checked |
-| Outline 6:1 | fixed at RTL freeze | tile 76.896 x 144.45 um (11,108 um2), die 945.918 x 157.68 um (149,152 um2) | tile 7 sign-off, top 6 floorplan | met |
+| Scan shift through every chain | every chain whole | 6 tile chains (tile 7, routed netlist), 53 top chains (top 10, routed netlist) | `make scan-shift-tile`, `scan-shift-top` | met |
+| Outline 6:1 | fixed at RTL freeze | tile 76.896 x 144.45 um (11,108 um2), die 945.918 x 157.68 um (149,152 um2) | tile 7 and top 10 sign-off | met |
 | Tile cells | about 26,000 (ceiling 52,000) | 50,668 routed | tile 7 | over the estimate |
 | Tile setup at SS, hold at FF | 0 | +14.5 ps, +7.9 ps | tile 7 sign-off | met |
 | Tile clock slew at TT | 60 ps | 49.6 ps | tile 7 sign-off | met |
 | Tile electrical | Liberty | no pin over a limit (135 over slew in tile 6) | tile 7 sign-off | met |
 | Tile DRC, LVS, routing | clean | clean | tile 7 sign-off | met |
 | Tile power, static drop | 0.75% | 1.88 mW, 0.16% | tile 7 sign-off | met |
-| Tile port register spread | 25 ps (review R7) | 24.3 ps at SS (26.4 ps in tile 6); 34.0 ps inside the top with tile 6 | tile 7 sign-off; flat timing | met alone, open inside the top |
-| SLVT share | at most 25% | tile 17.55% (tile 7), top 8.33% (top 5) | own report | met |
+| Tile port register spread | 25 ps (review R7) | 24.3 ps at SS (26.4 ps in tile 6); 21.7 ps inside the top on flat timing | tile 7 sign-off; flat timing of top 10 | met |
+| SLVT share | at most 25% | tile 17.55% (tile 7), top 9.15% (top 10) | own report | met |
 | Window file | every flop on scan, box and slack reported | 1,138 flops, all on chains, 57.4 x 81.5 um, 577.4 ps at SS | tile 7, `runs/window_file.rst` | met |
-| Top clock tree | balanced to the tiles | lane groups 1,011.8 to 1,039.2 ps at SS; 1 register clock net wider than 60 um (51 in top 6) | top 7 clock tree | built, not routed |
-| Top routing | no overflow, no violation | no overflow, 0 router violations | top 6 | met in the flow |
-| Top setup in mode func | 0 | -170.4 ps, all from scan inputs, whose setup the constraints now leave out of mode func; scan outputs -76.6 ps at top 7's global route, left out as well | top 6 partial sign-off, top 7 | open |
-| Top hold at FF | 0 | -20.2 ps (100 endpoints); the repair at top 7's global route did not finish | top 6 partial sign-off, top 7 | open |
-| Top electrical | Liberty | clean | top 6 partial sign-off | met |
-| Top clock slew, port skew | 60 ps at TT, 55.6 ps | 304.0 ps on 205 pins, 66.6 ps; cause read and fixed at top 7's clock tree | top 6 partial sign-off | open |
-| Top DRC, LVS | clean | pass | top 5 sign-off | met on the trial outline |
-| Top static drop | 1.75% | within on both rails with the centred bumps | top 6 partial sign-off | met |
-| Top placement, grid, power, parasitics, corners | sign-off | pass | top 6 partial sign-off | met |
-| Flat timing (own script) | clock spread 100 ps, port spread 25 ps, SRAM window 20 ps, 0.1% unannotated | 178.2 ps, top 85.2 ps and tile 34.0 ps, SRAM 61.3 ps, 0.0% | top 6 with tile 6 | open (37 of 60 figures fail) |
+| Top clock tree | balanced to the tiles | lane groups 947.0 to 1,016.3 ps at SS after the tree's buffers are placed; clock slew 22.1 ps at TT | top 10 clock tree, sign-off | met in sign-off; flat spread open (below) |
+| Top routing | no overflow, no violation | no overflow, 0 router violations, sign-off routing check passes | top 10 | met |
+| Top setup in mode func | 0 | +19.5 ps at SS (-170.4 ps on the scan inputs in top 6, whose setup the constraints leave out of mode func) | top 10 sign-off | met |
+| Top hold at FF | 0 | -2.1 ps on 2 of 13,550 endpoints, res_data[125] to lane 3's tile (-20.2 ps on 100 in top 6) | top 10 sign-off | open |
+| Top electrical | Liberty | clean, worst slew 0.279 ns against 0.32 | top 10 sign-off | met |
+| Top clock slew, port skew | 60 ps at TT, 55.6 ps | 22.1 ps, 36.9 ps at SS (304.0 ps and 66.6 ps in top 6) | top 10 sign-off | met |
+| Top DRC, LVS | clean | pass (DRC on sign-off's 304 windows; the SRAMs are black boxes) | top 10 sign-off | met |
+| Top static drop | 1.75% | 1.80% on VDD, 1.77% on VSS, at root buffers of the clock tree | top 10 sign-off | open |
+| Top placement, grid, power, parasitics, corners, equivalence, gate-level simulation | sign-off | pass, 98.4 mW | top 10 sign-off | met |
+| Flat timing (own script) | clock spread 100 ps, port spread 25 ps, SRAM window 20 ps, 0.1% unannotated | 140.6 ps, top 57.5 ps and tile 21.7 ps, SRAM 59.9 ps, 0.0%; hold -23.0 ps at FF at the tile inputs | top 10 with tile 7 | open (27 of 60 figures fail) |
 
 ## Open items
 
-- Top hold. At the clock tree of run "top 7", 4,818 endpoints miss hold
-  by up to 91.6 ps before repair, on SI and D paths between top flops,
-  because the registers behind one lane root still spread over up to
-  100 ps. The repair there reaches -33.0 ps at its 30% buffer limit, and
-  the one at global route, which works through incremental routing, did
-  not end in useful time. Less skew inside the groups is needed (scan
-  chains reordered by clock leaf after the tree, and trees of our own over
-  the lanes' sparse registers), not more buffers.
-- The top's post-route ECO (`make top-eco`) is written and was tried on the
-  routed top 6. Its incremental route had not ended after 40 minutes, with
-  3,119 nets to reroute and 1,603 cells counted as added against the 183
-  buffers that its repairs reported. It is not a flow stage yet.
-- Top clock slew and port skew: the cause, wide leaf nets of the builder's
-  trees over the lanes' sparse registers, is fixed at the clock tree of run
-  "top 7", which has not been routed.
-- SRAM clocks and hold: in the flat timing of top 6 an SRAM is clocked up
-  to 49.2 ps after a flop that drives it, where the plan allows 0 to 20 ps
-  before. The balance now aims each SRAM at the top flops that drive it,
-  but 1,362 SRAM input pins still miss hold at the clock tree of run
-  "top 8": the SRAMs' 50 ps hold time needs four or five BUFx2 a pin. The
-  delay cells HB1xp67 to HB4xp67, barred by the flow's dont-use list, and
-  the 20 ps SRAM lead that review R8 allows are the next steps: a trial of
-  both at the clock tree of top 8 (outside the flow, `runs/closure.rst`)
-  closed hold there at +5.2 ps with 3,196 hold buffers, against -37.4 ps
-  with 5,218.
-- The top has not been built on the routed tile of run "tile 7", and has no
-  full sign-off on the frozen outline.
+- Top hold at FF: -2.1 ps on two tile inputs in sign-off (run "top 10").
+  The flow's final extraction read +1.0 ps on the same database and the
+  repair at global route stopped at +25.5 ps of its 30 ps margin. The
+  post-route ECO (`make top-eco`, on parasitics extracted from the routed
+  database at both corners) is written but is not yet a flow stage; it was
+  started on the routed top 10 at the end of this work (record in
+  `runs/closure.rst`).
+- Hold at the tile inputs on flat timing: -23.0 ps at FF, where sign-off
+  on the tile's fast Liberty view reads -2.1 ps. Why the view shows about
+  21 ps less has not yet been read; the view is written in a session of
+  its own at FF.
+- Top static drop: 1.80% on VDD and 1.77% on VSS against 1.75%, worst at
+  root buffers of the clock tree and the balance's delay buffers beside
+  them in the channels. Not yet fixed: spread those buffers along the
+  channel, or add straps over the channels.
+- Flat timing: clock spread 140.6 ps against 100, the top's port register
+  spread 57.5 ps against 25 (worst the core reset synchronizer), and SRAMs
+  clocked up to 46.2 ps after a flop that drives them, with a 59.9 ps
+  window against 20.
+- Release 1.0 (the hand-off views from a signed-off `make signoff`) waits
+  for the top's SIGNOFF PASS. `make views` ran on runs "tile 7" and
+  "top 10"; its excerpts are in `runs/`.
 
 ## Documents
 
