@@ -264,32 +264,32 @@ edge.
      - Source
    * - ``core_clk``
      - SS
-     - 918.5 to 1,096.7 ps over every register, the tiles' included
-     - flat timing of run "top 6" with the tile of run "tile 6", extracted
-       parasitics
+     - 848.5 to 989.0 ps over every register, the tiles' included
+     - flat timing of run "top 10" with the tile of run "tile 7", sign-off's
+       extracted parasitics
    * - ``core_clk``
-     - SS
-     - 1,011.8 to 1,039.2 ps, the mean of each balanced group
-     - clock tree of run "top 7", placement estimate
+     - FF
+     - 553.6 to 664.9 ps over every register, the tiles' included
+     - the same
    * - ``core_clk``
      - TT
      - from the Liberty view
      -
-   * - ``core_clk``
-     - FF
-     - from the Liberty view (the flat timing of run "top 6" spreads the
-       registers over 152.4 ps)
-     -
    * - ``fab_clk``
-     - SS, TT, FF
+     - SS, FF
+     - mean 149.6 ps at SS and 83.8 ps at FF over its 108 port registers,
+       8.2 ps and 3.2 ps about the mean
+     - flat timing of run "top 10"
+   * - ``fab_clk``
+     - TT
      - from the Liberty view
      -
 
 Figures that the table does not give come from the top's Liberty views,
-one for each corner, which ``make views`` writes to ``build/views/mrt_top/``
-from the signed-off run. Note that neither run above has the final tree.
-Run "top 6" was routed before the wide leaf nets of the lanes were split,
-and run "top 7" stopped at global route.
+one for each corner, which ``make views`` writes to ``build/views/mrt_top/``.
+The figures above are those of run "top 10", which is routed but not
+signed off: its spread over every ``core_clk`` register, 140.6 ps at SS,
+is over the 100 ps that the plan sets.
 
 Port timing
 -----------
@@ -428,15 +428,16 @@ estimate, to be replaced once the SoC's own SRAMs are known.
        16, added to what the view gives
      - planned figures, in the sign-off power and drop checks
    * - block power on the testbench workload
-     - 97.8 mW, the SRAMs' 38.4 mW included
-     - sign-off of run "top 5" (trial outline)
+     - 98.4 mW, the SRAMs' 38.4 mW included
+     - sign-off of run "top 10"
    * - static drop in the top
-     - within the 1.75% share on both rails
-     - partial sign-off of run "top 6"
+     - 1.80% on VDD and 1.77% on VSS, over the 1.75% share
+     - sign-off of run "top 10"
    * - hold at FF, with the SRAM clocks aimed 20 ps ahead of the flops
        that drive them
-     - +5.2 ps after the repair, placement estimate
-     - trial outside the flow at the clock tree of run "top 8"
+     - +15.7 ps after the tree's repair (placement estimate); -2.1 ps on
+       two tile inputs in sign-off, none at an SRAM
+     - run "top 10", clock tree and sign-off
 
 A real SRAM with another hold time, delay or power changes the block's
 hold buffers, power and static drop with it.

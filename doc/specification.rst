@@ -876,38 +876,34 @@ Results
      - 25 ps
      - 24.3 ps
      - "tile 7", sign-off
-   * - top balance, group means at SS
+   * - top balance after the tree's buffers are placed, at SS
      - within 8 ps
-     - 1,011.8 to 1,039.2 ps
-     - "top 7", clock tree, placement estimate
-   * - top register clock nets wider than 60 um
-     - none
-     - 1 of 589 (51 of 524 in run "top 6")
-     - "top 7", clock tree
+     - lanes from 947.0 to 1,016.3 ps, every lane but lane 4 within 22 ps
+     - "top 10", clock tree, placement estimate
    * - top hold at FF after the tree's repair
      - 0
-     - -37.4 ps with 5,218 hold buffers; +5.2 ps with 3,196 in a trial
-       with the delay cells free and the 20 ps SRAM lead
-     - "top 8", clock tree, placement estimate
+     - +15.7 ps with 3,496 hold buffers, the delay cells free and the
+       20 ps SRAM lead
+     - "top 10", clock tree, placement estimate
    * - top clock slew at TT
      - 60 ps
-     - 304.0 ps on 205 pins
-     - "top 6", partial sign-off
+     - 22.1 ps, no pin over (304.0 ps on 205 pins in run "top 6")
+     - "top 10", sign-off
    * - top port registers about their mean at SS
      - 25 ps (sign-off's bar 55.6 ps)
-     - 66.6 ps in sign-off, 85.2 ps on flat timing
-     - "top 6", partial sign-off and flat timing with "tile 6"
+     - 36.9 ps in sign-off, 57.5 ps on flat timing
+     - "top 10", sign-off and flat timing with "tile 7"
    * - every ``core_clk`` sink, flat
      - 100 ps
-     - 178.2 ps at SS
-     - "top 6" with "tile 6", flat timing
+     - 140.6 ps at SS, 111.3 ps at FF
+     - "top 10" with "tile 7", flat timing
    * - SRAM clock against its drivers, flat
      - 0 to 20 ps ahead
-     - up to 49.2 ps behind, window 61.3 ps
-     - "top 6" with "tile 6", flat timing
+     - up to 46.2 ps behind, window 59.9 ps
+     - "top 10" with "tile 7", flat timing
 
 The tile meets its targets. The top's routed figures are those of run
-"top 6", whose leaf nets were not yet split and whose SRAMs were aimed at
-their lane's target rather than at their drivers. The tree with both has
-been built only to its clock tree stage (runs "top 7" and "top 8") and not
-routed, so its slew, skew and flat figures are still open.
+"top 10", the whole flow on the routed tile of run "tile 7": its clock
+slew and port skew meet sign-off's limits, while the flat spread across
+the hierarchy, the port register spread that the plan aims at and the SRAM
+window are still open.
