@@ -362,6 +362,20 @@ inputs, where sign-off on the tile's fast Liberty view reads -2.1 ps. That
 difference, about 21 ps of hold at the tile's inputs that the fast view
 does not show, has not yet been read.
 
+With the crossing entry and the pending rows of this record,
+``signoff run signoff/mrt_top.toml --only crossings,slack,clocks,ir``
+(its own out folder) gives crossings and clocks PASS and slack and ir
+OPEN, each miss under its pending row.
+
+The post-route ECO (``make -f flow/flow.mk top-eco MRT_THREADS=4``) was
+started on the routed top 10 at 18:52. On the flow's extraction it read
+setup +2.6 ps at SS and hold +1.0 ps at FF before repair, found 16 slew
+violations under its 20% margin and 33 hold endpoints under its margin,
+inserted 18 buffers on 16 nets and 12 hold buffers, counted 49 cells added
+and 95 nets to reroute (against 1,603 cells and 3,119 nets on top 6), and
+was still in its incremental detailed route an hour later, when this
+record was written. Its result is not known.
+
 The own checks on the routed top 10: ``make scan-shift-top`` passes (53
 chains, 4,590 top and 34,296 tile flops on chains), ``make reports
 REPORT_STAGE=6_final`` passes (SLVT 9.15% at the top, 17.5% in the tile).
