@@ -373,8 +373,9 @@ setup +2.6 ps at SS and hold +1.0 ps at FF before repair, found 16 slew
 violations under its 20% margin and 33 hold endpoints under its margin,
 inserted 18 buffers on 16 nets and 12 hold buffers, counted 49 cells added
 and 95 nets to reroute (against 1,603 cells and 3,119 nets on top 6), and
-was still in its incremental detailed route an hour later, when this
-record was written. Its result is not known.
+was still in its incremental detailed route when this record was
+written: the first pass had reached 70% with 453 violations after 68
+minutes. Its result is not known; the stage stays a hand-run target.
 
 The own checks on the routed top 10: ``make scan-shift-top`` passes (53
 chains, 4,590 top and 34,296 tile flops on chains), ``make reports
