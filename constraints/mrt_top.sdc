@@ -12,8 +12,10 @@ set flow [expr {[info exists ::env(MRT_FLOW)] && $::env(MRT_FLOW) eq "1"}]
 # core_clk
 set core_period [expr {$mode eq "shift" ? 10000 : 1111}]
 create_clock -name core_clk -period $core_period [get_ports core_clk]
-set_clock_uncertainty -setup 30 [get_clocks core_clk]
-set_clock_uncertainty -hold 8 [get_clocks core_clk]
+set core_setup_uncertainty 30
+set core_hold_uncertainty 8
+set_clock_uncertainty -setup $core_setup_uncertainty [get_clocks core_clk]
+set_clock_uncertainty -hold $core_hold_uncertainty [get_clocks core_clk]
 
 # fab_clk
 set fab_period [expr {$mode eq "shift" ? 10000 : 2500}]
@@ -62,25 +64,15 @@ source /opt/signoff/sdc.tcl
 set core_arrival [at_mean_arrival core_clk]
 set fab_arrival [at_mean_arrival fab_clk]
 
-# Hold margin on the lane inputs, in the flow only. A port's budget counts
-# from the mean clock arrival of the port registers, whose reference
-# register is picked on the parasitics loaded when this file is read. The
-# flow's final timing of run "top 10" read it before the extracted
-# parasitics and took a reference 8.4 ps later at FF than sign-off did:
-# res_data[124] and [125] into lane 3 passed the flow at +6.3 ps and missed
-# sign-off at -2.1 ps. The flow therefore repairs hold on these inputs as if
-# their data came 15 ps earlier; sign-off keeps the budget of 0.
-set lane_input_min [expr {$flow ? -15 : 0}]
-
 # Decoder lanes, north edge
 set_input_delay {*}$core_arrival -max 555 [mrt_ports input {ctx_* res_*}]
-set_input_delay {*}$core_arrival -min $lane_input_min [mrt_ports input {ctx_* res_*}]
+set_input_delay {*}$core_arrival -min 0 [mrt_ports input {ctx_* res_*}]
 set_output_delay {*}$core_arrival -max 555 [mrt_ports output {ctx_* res_*}]
 set_output_delay {*}$core_arrival -min 0 [mrt_ports output {ctx_* res_*}]
 
 # Inverse-transform lanes, south edge
 set_input_delay {*}$core_arrival -max 445 [mrt_ports input smp_*]
-set_input_delay {*}$core_arrival -min $lane_input_min [mrt_ports input smp_*]
+set_input_delay {*}$core_arrival -min 0 [mrt_ports input smp_*]
 set_output_delay {*}$core_arrival -max 445 [mrt_ports output smp_*]
 set_output_delay {*}$core_arrival -min 0 [mrt_ports output smp_*]
 
@@ -138,8 +130,13 @@ if {$flow} {
   # own timing with the derate of 0.95 and 1.05 needs 111.2 ps (run tile 7).
   # Flat timing of run top 10 read hold at the tiles' inputs about 21 ps
   # worse than sign-off on the views. The flow therefore repairs hold at
-  # the tiles with 12 ps more uncertainty than sign-off's 8.
-  set_clock_uncertainty -hold 20 [get_pins {g_lane[*].u_tile/core_clk}]
+  # the tiles with 12 ps more uncertainty than sign-off's 8. An uncertainty
+  # on a pin replaces the clock's there for both checks, so the setup value
+  # is given again: with the hold value alone, runs "top 11" to "top 13"
+  # timed setup into the tiles with none, 30 ps short of sign-off
+  # (smp_ready[6] into lane 6: -2.2 ps in the flow, -32.2 ps at sign-off).
+  set_clock_uncertainty -setup $core_setup_uncertainty [get_pins {g_lane[*].u_tile/core_clk}]
+  set_clock_uncertainty -hold [expr {$core_hold_uncertainty + 12}] [get_pins {g_lane[*].u_tile/core_clk}]
 
   set_input_delay {*}$core_arrival -max 200 [get_ports {scan_en scan_mode}]
   set_input_delay {*}$core_arrival -min 0 [get_ports {scan_en scan_mode}]

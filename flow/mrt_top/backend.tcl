@@ -50,8 +50,15 @@ if {$::env(MRT_STAGE) eq "5_1_grt"} {
 # The ECO stage repairs on parasitics extracted from the routed database,
 # which in run "top 10" gave the same hold as sign-off on the paths between
 # registers (+1.0 ps at FF, against +1.0): a small margin is left there.
-# The lane inputs carry the flow's own 15 ps in the SDC.
 set ::env(MRT_ECO_HOLD_MARGIN_PS) 5
+
+# Port budgets: each stage after the tree reads the SDC again once its
+# parasitics are loaded, so that its budgets count from the reference
+# register that sign-off picks. Run "top 13" repaired hold on the lane
+# inputs against a budget read before any parasitics, with a flow-only
+# margin of 15 ps for the gap, and missed setup at sign-off by 32.2 ps on
+# them. The tile, signed off on run "tile 7", keeps its first read.
+set ::env(MRT_BUDGET_ON_PARASITICS) 1
 
 # Routing
 set ::env(MRT_SIGNAL_LAYERS) M2-M7

@@ -21,6 +21,21 @@ proc mrt_read_sdc {file} {
   }
 }
 
+# The port budgets count from the register whose clock arrives nearest the
+# mean, picked on the parasitics that are loaded when the SDC is read. A
+# stage reads the SDC before it has any, so the reference differs from the
+# one that sign-off picks on extracted parasitics: by 8.4 ps at FF on run
+# "top 10" and by about 30 ps at SS on run "top 13". With
+# MRT_BUDGET_ON_PARASITICS set, a stage reads the SDC again once its
+# parasitics are loaded. On the routed top 13 with sign-off's parasitics,
+# the register picked with both corners loaded lay within 0.1 ps of the one
+# picked with each corner alone, as sign-off loads them.
+proc mrt_budget_on_parasitics {} {
+  if {[info exists ::env(MRT_BUDGET_ON_PARASITICS)] && $::env(MRT_BUDGET_ON_PARASITICS)} {
+    mrt_read_sdc $::env(MRT_SDC)
+  }
+}
+
 # Endpoints named in MRT_UNSTITCHED are left out while the scan chains are
 # not stitched: the tiles' scan outputs are still tied low, so their views
 # carry no arc that could clock the top's scan_out ports.

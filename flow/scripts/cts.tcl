@@ -253,6 +253,7 @@ report_clock_skew -hold -scenes fast >> $out/${stage}_skew.rpt
 
 # Repair on the built tree. Hold first at the fast corner, then setup with
 # the hold margin kept.
+mrt_budget_on_parasitics
 set hold_before [sta::worst_slack -min -scene fast]
 # At the buffer limit the repair stops with what it has done, and the
 # remaining misses are reported rather than ending the stage.

@@ -77,6 +77,7 @@ unset ::env(MRT_ECO_SPEF)
 foreach corner $corners {
   read_spef -corner $corner $out/${stage}_before.spef
 }
+mrt_budget_on_parasitics
 lassign [mrt_measure before] setup_before hold_before slew_before cap_before
 puts "before repair: setup $setup_before ps (SS), hold $hold_before ps (FF), slew violators $slew_before, capacitance violators $cap_before"
 
@@ -298,6 +299,7 @@ write_spef $out/${stage}_after.spef
 foreach corner $corners {
   read_spef -corner $corner $out/${stage}_after.spef
 }
+mrt_budget_on_parasitics
 lassign [mrt_measure after] setup_after hold_after slew_after cap_after
 
 set lines [list \

@@ -57,6 +57,7 @@ write_spef $out/$stage.spef
 foreach corner $corners {
   read_spef -corner $corner $out/$stage.spef
 }
+mrt_budget_on_parasitics
 
 set cells 0
 set slvt 0

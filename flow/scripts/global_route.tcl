@@ -14,6 +14,7 @@ pin_access
 global_route -congestion_iterations 30 -congestion_report_file $out/${stage}_congestion.rpt -verbose
 
 estimate_parasitics -global_routing
+mrt_budget_on_parasitics
 set setup_before [sta::worst_slack -max -scene slow]
 set hold_before [sta::worst_slack -min -scene fast]
 
