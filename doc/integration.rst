@@ -438,8 +438,10 @@ estimate, to be replaced once the SoC's own SRAMs are known.
    * - hold at FF, with the SRAM clocks aimed 20 ps ahead of the flops
        that drive them
      - +3.8 ps after the tree's repair (placement estimate, with the
-       flow's own margins); +5.1 ps in sign-off
-     - run "top 13", clock tree and sign-off
+       flow's own margins); +5.1 ps in sign-off. Run "top 14", whose
+       post-route ECO did not finish, misses by 1.1 ps at one row SRAM
+       address pin in sign-off's slack check
+     - run "top 13", clock tree and sign-off; run "top 14", slack check
 
 A real SRAM with another hold time, delay or power changes the block's
 hold buffers, power and static drop with it.

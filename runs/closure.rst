@@ -546,6 +546,132 @@ With the setup row in ``signoff/pending``, ``signoff run
 signoff/mrt_top.toml --only slack --out build/signoff/top13_recheck``
 gives slack OPEN (setup -32.2 ps, hold +5.1 ps), the miss under its row.
 
+Run "top 14": setup into the tiles
+----------------------------------
+
+The flow's own timing of the routed top 13 read the worst lane input,
+``smp_ready[6]`` into lane 6, at -2.2 ps at SS; sign-off read -32.2 ps.
+Both reports were read side by side, on the flow's extraction of the ECO
+database and on sign-off's: the launch side (reference register at 952.3
+ps, 445 ps of input delay, two HB4xp67 cells) and the tile's clock pin
+(1,709.1 ps) are the same in both, but sign-off subtracts its 30 ps of
+setup uncertainty and the flow subtracts none. The flow-only line of run
+"top 11", ``set_clock_uncertainty -hold 20`` on
+``g_lane[*].u_tile/core_clk``, puts an uncertainty on the pin that
+replaces the clock's for both checks, and it gave no setup value: from run
+"top 11" on, the flow timed setup into every tile without uncertainty.
+With the setup value given on the pin too, the same session reads
+-32.6 ps. The diagnosis of run "top 13" (the reference register picked
+before the parasitics) was only a small part: on the same database the
+SDC read again after the SPEF moved the worst setup from -0.1 to -2.6 ps.
+
+The reference register does move with the parasitics that are loaded when
+the SDC is read, and every flow stage read it before it had any. With both
+corners loaded and sign-off's parasitics of top 13, the register picked
+lay within 0.1 ps of the one that sign-off picks with each corner alone
+(``g_lane[5].u_slice/access_offset_q[6]`` at 890.0 and 587.2 ps, against
+the means 889.9 and 587.2 ps), so the flow can match sign-off there once
+it reads the SDC on its parasitics.
+
+Changes (commit c050942):
+
+- ``mrt_top.sdc``: the flow's tile clock pins carry the clock's setup
+  uncertainty (30 ps) next to their hold uncertainty (8 + 12 ps).
+- The flow's 15 ps hold margin on the lane inputs is taken out: it stood
+  in for the reference register.
+- ``MRT_BUDGET_ON_PARASITICS`` (top only): the tree, global route, ECO and
+  final stages read the SDC again once their parasitics are loaded.
+
+Run "top 14" (``make -f flow/flow.mk top-gds TOP_TILE_PREREQ=
+MRT_THREADS=14`` at commit c050942, from the top's scan stage on, on the
+views of run "tile 7"; the tile's own stages were not rerun, since the
+shared scripts change nothing for it without ``MRT_BUDGET_ON_PARASITICS``):
+
+.. code-block:: text
+
+   4_cts     setup +3.5 ps, hold -89.0 ps before repair, +11.3 ps after (6,943 hold buffers)
+   5_1_grt   setup -140.8 ps before repair, +0.4 ps after; hold +11.1 ps; no overflow
+   5_2_route DRT-0199 Number of violations = 6773, 670, 354, 45, 45, 0 (56.5 minutes at 14 threads)
+   5_3_eco   before repair: setup +27.6 ps, hold -1.5 ps (flow margins included), 4 pins over slew
+
+The ECO stage (``5_3_eco``) did not finish: it ran into the flow's stage
+limit of 2 hours (``MRT_TIMEOUT``, make error 124). It inserted 37 buffers
+on 40 nets over slew, resized 9 cells and added 6 hold buffers (44 cells,
+105 nets to reroute; RSZ-0064 left one endpoint, which it mended with a buffer placed by hand).
+Its first route passed 1,178 and 327 violations in 24.9 and 26.9 minutes
+and then stopped with DRT-1231 on an untouched pin
+(``g_lane[2].u_slice/access_wdata_q[5]/SI``); the stage removed that net's
+wires and started the route again, whose first pass took 30.8 minutes to
+1,508 violations, and the limit ended the second pass. The ECO route of
+top 13 took 60.6 minutes for 64 nets. Next: start the route again from
+the passes already done rather than from the first, or route only the
+changed region, and give the stage a limit that fits two attempts.
+
+The final stage was then run by hand on the detailed route without the
+ECO (``final.tcl`` with ``MRT_INPUT`` the routed database, into a scratch
+folder; its database copied to ``build/mrt_top/6_final.odb``): setup
++27.6 ps at SS and hold -1.5 ps at FF on the flow's extraction, with its
+own 20 ps of hold uncertainty at the tiles, 29,970 cells, 4,173.5 um2,
+9.1% SLVT.
+
+There was no time left in the session for the full sign-off. ``signoff
+run signoff/mrt_top.toml --only slack,electrical,clocks -j 14 --out
+build/signoff/top14_check`` on that database (commit c050942, 11
+minutes):
+
+.. code-block:: text
+
+   FAIL  electrical   11 of 13 items passed
+         fail slew/func/SS: 4 pins over; worst g_lane[7].u_slice/_0816_/Y 0.3629 ns (at most 0.32), g_lane[7].u_slice/_0819_/Y 0.3543 ns (at most 0.32)
+   FAIL  slack        40 of 43 items passed
+         fail hold/func/FF: -0.001076 ns (at least 0), g_lane[3].u_slice/u_row_feeder/write_column_q[2]$_SDFFE_PP0P_/QN to g_lane[3].u_slice/u_row_sram/u_ram/addr_in[2]; 1 of 13550 endpoints miss
+         fail pending/setup/*: nothing fails under the pending row mrt_top:slack:setup/*: remove the row
+   PASS  clocks       16 of 16 items passed
+   figures: period_ns=1.111 setup_slack_ns=0.027182 hold_slack_ns=-0.001076
+
+Setup is closed at sign-off: +27.2 ps at SS in mode func (worst
+``res_valid[6]`` into lane 6; ``smp_ready[6]``, -32.2 ps in top 13, no
+longer among the worst five), against +27.6 ps in the flow's final
+timing, and the setup row is taken out of ``signoff/pending``. Hold at FF
+misses by 1.1 ps on one SRAM address pin and 4 pins are over slew: these
+are the repairs of the ECO stage that did not finish, and the flow's
+extraction saw the same pin at -1.1 ps and the same 4 slew pins. Both
+stand in ``signoff/pending`` with their figures. The clock checks
+(16 of 16 items) pass. DRC, LVS, equivalence, gate-level simulation and
+the other checks have not run on top 14. With the setup row taken out and
+rows for the hold and slew misses put in, ``signoff run
+signoff/mrt_top.toml --only slack,electrical --out
+build/signoff/top14_recheck`` gives slack OPEN and electrical OPEN, each
+miss under its row.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top
+     - top 13
+     - top 14
+   * - clock tree: setup at SS, hold at FF after repair, hold buffers
+     - +9.7, +3.8, 6,986
+     - +3.5, +11.3, 6,943
+   * - global route: setup at SS after repair, hold at FF
+     - +0.1, -1.9
+     - +0.4, +11.1
+   * - detailed route: violations, minutes at 14 threads
+     - 0, 57
+     - 0, 56.5
+   * - post-route ECO
+     - 24 buffers, 8 resized, 64 nets rerouted in 60.6 minutes
+     - 44 cells, 9 resized, 105 nets; route not finished in the 2-hour limit
+   * - sign-off setup at SS (mode func)
+     - -32.2 ps on 28 endpoints
+     - +27.2 ps (without the ECO)
+   * - sign-off hold at FF
+     - +5.1 ps
+     - -1.1 ps on 1 endpoint (without the ECO)
+   * - sign-off slew
+     - pass
+     - 4 pins over (without the ECO)
+
 Tile electrical
 ---------------
 

@@ -29,14 +29,18 @@ it was rebuilt from the committed files on a new machine, figure for
 figure. The top is not signed off. Run "top 13", built from the scan stage
 on that tile's routed views with the post-route ECO as a flow stage,
 routes with 0 violations. Its full sign-off passes 28 checks, DRC, LVS,
-equivalence, gate-level simulation and mutants among them; it now passes hold (+5.1 ps at
-FF) and the static drop (1.42% against 1.75%), which run "top 10" missed,
-and misses setup in mode func by 32.2 ps on 28 endpoints, lane inputs into
-the tiles behind delay cells that the flow's hold repair placed for its
-own margins (`runs/closure.rst`). The own flat timing across the hierarchy
-failed 27 of 60 figures on run "top 10" and has not run on top 13. The
-state of every target is below; what is open stands in `signoff/pending`
-with its figure.
+equivalence, gate-level simulation and mutants among them, hold (+5.1 ps
+at FF) and the static drop (1.42% against 1.75%), and misses setup in mode
+func by 32.2 ps on lane inputs into the tiles. The cause was the flow's own
+SDC, which gave the tiles' clock pins a hold uncertainty and thereby took
+away their setup uncertainty. Run "top 14" repairs with it: sign-off's
+timing of its routed database gives setup +27.2 ps at SS, but its
+post-route ECO did not finish within the flow's stage limit, so hold at FF
+misses by 1.1 ps on one SRAM pin and 4 pins are over slew; the full
+sign-off has not run on it (`runs/closure.rst`). The own flat timing across
+the hierarchy failed 27 of 60 figures on run "top 10" and has not run
+since. The state of every target is below; what is open stands in
+`signoff/pending` with its figure.
 
 ## Targets and results
 
@@ -51,6 +55,11 @@ signed off at commit f46d296; its flat timing and own checks ran on the
 same results. Run "top 13" was built by the scripts of commit 146d437
 (`make -f flow/flow.mk top-gds MRT_THREADS=14`, from the top's scan stage
 on; synthesis and the tile unchanged) and signed off at commit 181a1c6.
+Run "top 14" was built by the scripts of commit c050942 (`make -f
+flow/flow.mk top-gds TOP_TILE_PREREQ= MRT_THREADS=14`, from the top's scan
+stage on, on the same tile views); its ECO stage stopped at the stage
+limit, its final stage was run by hand on the routed database, and
+`signoff run --only slack,electrical,clocks` ran on it at commit c050942.
 Top figures from earlier runs name them. `runs/` has each
 run's record, and `runs/closure.rst` the closure work by violation class.
 
@@ -74,10 +83,10 @@ run's record, and `runs/closure.rst` the closure work by violation class.
 | SLVT share | at most 25% | tile 17.55% (tile 7), top 9.15% (top 10) | own report | met |
 | Window file | every flop on scan, box and slack reported | 1,138 flops, all on chains, 57.4 x 81.5 um, 577.4 ps at SS | tile 7, `runs/window_file.rst` | met |
 | Top clock tree | balanced to the tiles | lane groups 947.0 to 1,016.3 ps at SS after the tree's buffers are placed; clock slew 22.1 ps at TT | top 10 clock tree, sign-off | met in sign-off; flat spread open (below) |
-| Top routing | no overflow, no violation | no overflow, 0 router violations after the detailed route and after the ECO route, sign-off routing check passes | top 13 | met |
-| Top setup in mode func | 0 | -32.2 ps at SS on 28 of 13,589 endpoints, lane inputs into the tiles (+19.5 ps in top 10) | top 13 sign-off | open |
-| Top hold at FF | 0 | +5.1 ps (-2.1 ps on 2 endpoints in top 10) | top 13 sign-off | met |
-| Top electrical | Liberty | clean, worst slew 0.279 ns against 0.32 | top 10 sign-off | met |
+| Top routing | no overflow, no violation | no overflow, 0 router violations after the detailed route and after the ECO route, sign-off routing check passes (top 13); top 14: 0 after the detailed route, ECO route unfinished | top 13, top 14 | met on top 13 |
+| Top setup in mode func | 0 | +27.2 ps at SS (-32.2 ps on 28 endpoints in top 13) | top 14, sign-off's slack check only | met on top 14; full sign-off not run |
+| Top hold at FF | 0 | -1.1 ps on 1 endpoint, an SRAM address pin, without the ECO (+5.1 ps in top 13) | top 14, sign-off's slack check only | open |
+| Top electrical | Liberty | 4 pins over slew, worst 0.363 ns against 0.32, without the ECO (clean in top 10 and top 13) | top 14, sign-off's electrical check only | open |
 | Top clock slew, port skew | 60 ps at TT, 55.6 ps | 22.1 ps, 36.9 ps at SS (304.0 ps and 66.6 ps in top 6) | top 10 sign-off | met |
 | Top DRC, LVS | clean | pass (DRC on sign-off's 304 windows; the SRAMs are black boxes) | top 10 sign-off | met |
 | Top static drop | 1.75% | 1.42% on VDD, 1.38% on VSS (1.80% and 1.77% in top 10, at the clock root buffers) | top 13 sign-off | met |
@@ -86,15 +95,17 @@ run's record, and `runs/closure.rst` the closure work by violation class.
 
 ## Open items
 
-- Top setup in mode func: -32.2 ps at SS on 28 endpoints in the sign-off
-  of run "top 13", lane inputs into the tiles (`smp_ready[6]` worst). The
-  worst path carries two HB4xp67 delay cells that the flow's hold repair
-  placed for its own margins (15 ps on the lane inputs, 12 ps more hold
-  uncertainty at the tile clock pins, both from run "top 11"), and the
-  flow judged their setup against a port budget counted from another
-  reference register than sign-off's, because its stages read the SDC
-  before the extracted parasitics. Next: read the constraints again after
-  the parasitics in the flow's repair stages and drop the input margin.
+- Top hold and slew on run "top 14": -1.1 ps at FF on one row SRAM address
+  pin and 4 pins over slew in lane 7's slice, the repairs of the post-route
+  ECO stage, which stopped at the flow's 2-hour stage limit after its
+  route met DRT-1231 once and started again from its first pass. Next:
+  give the ECO route a limit that fits a second attempt, or resume it from
+  the passes already done, then the full sign-off of the top.
+- Top setup: closed on run "top 14" (+27.2 ps at SS in sign-off's slack
+  check). Runs "top 11" to "top 13" had timed setup into the tiles without
+  uncertainty, because the flow-only hold uncertainty on the tiles' clock
+  pins replaced the clock's there; the flow now gives the setup value on
+  the pins too, and reads its port budgets on each stage's parasitics.
 - The tile's timing views leave out its on-chip variation derate
   (`write_timing_model` does not apply `set_timing_derate`): the fast view
   holds `res_data[29]` for 100.4 ps where the tile's own derated timing
