@@ -255,6 +255,11 @@ $(eval $(call mrt_back_stage,$(TOP_DIR),$(TOP_BACK_ENV) MRT_CLOCKS_BUILT=1,5_2_r
 # at FF to the ECO margin, slew and capacitance, then an ECO route. A routed
 # database that needs none of it passes unchanged. Final reads its result.
 $(eval $(call mrt_back_stage,$(TOP_DIR),$(TOP_BACK_ENV) MRT_CLOCKS_BUILT=1,5_3_eco,5_2_route,$(MRT_SCRIPTS)/eco.tcl $(TOP_BACK_FILES)))
+# The ECO route may run twice: it starts again when the router stops on a
+# pin without an access point (DRT-1231). In run "top 14" the first attempt
+# stopped after 52 minutes and the second's first pass took 31, and the
+# stage limit of 2 hours ended it, so this stage gets 4 hours.
+$(TOP_DIR)/5_3_eco.odb: private MRT_TIMEOUT = 14400
 $(eval $(call mrt_back_stage,$(TOP_DIR),$(TOP_BACK_ENV) MRT_CLOCKS_BUILT=1,6_final,5_3_eco,$(MRT_SCRIPTS)/final.tcl $(TOP_BACK_FILES)))
 $(eval $(call mrt_gds,$(TOP_DIR),mrt_top,$(TOP_ORFS)))
 

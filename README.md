@@ -98,9 +98,9 @@ run's record, and `runs/closure.rst` the closure work by violation class.
 - Top hold and slew on run "top 14": -1.1 ps at FF on one row SRAM address
   pin and 4 pins over slew in lane 7's slice, the repairs of the post-route
   ECO stage, which stopped at the flow's 2-hour stage limit after its
-  route met DRT-1231 once and started again from its first pass. Next:
-  give the ECO route a limit that fits a second attempt, or resume it from
-  the passes already done, then the full sign-off of the top.
+  route met DRT-1231 once and started again from its first pass. The
+  stage now has a limit of 4 hours (commit after c050942, not yet run).
+  Next: rerun the ECO, then the full sign-off of the top.
 - Top setup: closed on run "top 14" (+27.2 ps at SS in sign-off's slack
   check). Runs "top 11" to "top 13" had timed setup into the tiles without
   uncertainty, because the flow-only hold uncertainty on the tiles' clock
