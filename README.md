@@ -99,7 +99,7 @@ run's record, and `runs/closure.rst` the closure work by violation class.
   pin and 4 pins over slew in lane 7's slice, the repairs of the post-route
   ECO stage, which stopped at the flow's 2-hour stage limit after its
   route met DRT-1231 once and started again from its first pass. The
-  stage now has a limit of 4 hours (commit after c050942, not yet run).
+  stage now has a limit of 4 hours (not yet run with it).
   Next: rerun the ECO, then the full sign-off of the top.
 - Top setup: closed on run "top 14" (+27.2 ps at SS in sign-off's slack
   check). Runs "top 11" to "top 13" had timed setup into the tiles without
