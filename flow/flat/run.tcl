@@ -1,4 +1,4 @@
-# Flat timing sessions, one after another, and their summary
+# Flat timing sessions, side by side, and their summary
 
 set script_dir [file dirname [file normalize [info script]]]
 set out [file normalize $::env(FLAT_DIR)]
@@ -41,31 +41,58 @@ if {$no_parasitics} {
   say "parasitics    no parasitics (FLAT_NO_PARASITICS=1): ideal clocks, no wire load"
 }
 
+# FLAT_JOBS sessions run side by side (all of them unless set); each is
+# one sta process. Their figures are read in the order of FLAT_SESSIONS.
+set jobs [expr {[info exists ::env(FLAT_JOBS)] ? $::env(FLAT_JOBS) : [llength $sessions]}]
 set run_start [clock seconds]
+set running {}
+proc finish {entry} {
+  lassign $entry label chan start log
+  set status [catch {close $chan} message options]
+  # The session's time runs to the last write of its log, since the
+  # sessions are collected in order rather than as each ends.
+  set end [expr {[file exists $log] ? [file mtime $log] : [clock seconds]}]
+  dict set ::done $label [list $status $message $options [expr {$end - $start}]]
+}
+set done {}
 foreach session $sessions {
   lassign [split $session :] mode corner
   set label $mode/$corner
   set dir [file join $out ${mode}_$corner]
   file mkdir $dir
-  set figure_file [file join $dir figures.txt]
+  file delete -force [file join $dir figures.txt]
   set log [file join $dir sta.log]
-  file delete -force $figure_file
-
   set ::env(FLAT_MODE) $mode
   set ::env(FLAT_CORNER) $corner
   set ::env(FLAT_OUT) $dir
   foreach level {TOP TILE} {
     set spef FLAT_${level}_SPEF_$corner
     set ::env(FLAT_${level}_SPEF) [expr {[info exists ::env($spef)] ? $::env($spef) : ""}]
-    if {!$no_parasitics} {
-      say "parasitics    $label [string tolower $level]: $::env(FLAT_${level}_SPEF)"
+  }
+  if {[llength $running] >= $jobs} {
+    finish [lindex $running 0]
+    set running [lrange $running 1 end]
+  }
+  set chan [open "|timeout $timeout sta -no_init -no_splash -exit [file join $script_dir flat_timing.tcl] >& $log" w]
+  lappend running [list $label $chan [clock seconds] $log]
+}
+foreach entry $running {
+  finish $entry
+}
+
+foreach session $sessions {
+  lassign [split $session :] mode corner
+  set label $mode/$corner
+  set dir [file join $out ${mode}_$corner]
+  set figure_file [file join $dir figures.txt]
+  set log [file join $dir sta.log]
+  if {!$no_parasitics} {
+    foreach level {TOP TILE} {
+      set spef FLAT_${level}_SPEF_$corner
+      say "parasitics    $label [string tolower $level]: [expr {[info exists ::env($spef)] ? $::env($spef) : ""}]"
     }
   }
-
-  set start [clock seconds]
-  set status [catch {exec timeout $timeout sta -no_init -no_splash -exit \
-    [file join $script_dir flat_timing.tcl] >& $log} message options]
-  set seconds [expr {[clock seconds] - $start}]
+  lassign [dict get $done $label] status message options seconds
   set code 0
   if {$status} {
     set code 1

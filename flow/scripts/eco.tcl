@@ -202,7 +202,6 @@ if {[regexp {(\d+) .*violations} $text]} {
 set added 0
 set resized 0
 set changed {}
-set moved_boxes {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   set box [$inst getBBox]
@@ -216,7 +215,6 @@ foreach inst [$block getInsts] {
   } else {
     continue
   }
-  lappend moved_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && [mrt_signal_net $net]} {
@@ -231,38 +229,6 @@ foreach net [$block getNets] {
     dict set changed $name $net
   }
 }
-# A new or changed cell can take the access points of its neighbours'
-# pins. Run "top 14"'s ECO route stopped on DRT-1231 in its third pass at
-# the SI pin of a flop whose net kept its wires, and went through once
-# those wires were gone. So the nets of every cell within 1.08 um (20
-# sites) across or one row above or below a changed cell are routed again
-# as well.
-set dbu [$block getDbUnitsPerMicron]
-set reach_x [expr {round(1.08 * $dbu)}]
-set reach_y [expr {round(0.27 * $dbu)}]
-set neighbours 0
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock] || [[$inst getMaster] getType] eq "CORE_SPACER"} continue
-  set box [$inst getBBox]
-  set x0 [$box xMin]
-  set y0 [$box yMin]
-  set x1 [$box xMax]
-  set y1 [$box yMax]
-  foreach moved $moved_boxes {
-    lassign $moved mx0 my0 mx1 my1
-    if {$x1 >= $mx0 - $reach_x && $x0 <= $mx1 + $reach_x && $y1 >= $my0 - $reach_y && $y0 <= $my1 + $reach_y} {
-      incr neighbours
-      foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [mrt_signal_net $net]} {
-          dict set changed [$net getName] $net
-        }
-      }
-      break
-    }
-  }
-}
-puts "cells beside a changed cell: $neighbours"
 dict for {name net} $changed {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
@@ -270,6 +236,36 @@ dict for {name net} $changed {
 }
 puts "cells added $added, resized $resized, nets to reroute [dict size $changed]"
 global_route -end_incremental -congestion_report_file $out/${stage}_congestion.rpt
+
+# Pins on which an earlier ECO route of this level stopped with DRT-1231
+# are listed in the file MRT_ECO_PINS (one a line, as the router names
+# them, '#' starts a comment). Their nets lose their wires ahead of the
+# route, since the router is deterministic at a fixed thread count and
+# would stop there again after the same passes. The names are split on
+# white space, not read as a Tcl list, which would take the backslashes
+# out of the escaped brackets.
+set precleared 0
+set listed ""
+if {[info exists ::env(MRT_ECO_PINS)]} {
+  set handle [open $::env(MRT_ECO_PINS)]
+  foreach line [split [read $handle] \n] {
+    regsub {#.*} $line {} line
+    append listed " $line"
+  }
+  close $handle
+}
+foreach pin [regexp -all -inline {\S+} $listed] {
+  set term [$block findITerm $pin]
+  if {$term eq "NULL" || [$term getNet] eq "NULL"} {
+    mrt_fail "MRT_ECO_PINS names $pin, which is on no net"
+  }
+  set net [$term getNet]
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr precleared
+    puts "listed pin $pin: wires of [$net getName] removed ahead of the route"
+  }
+}
 
 # An ECO route can stop on a pin of an untouched net that has no access
 # point left (DRT-1231). Those nets lose their wires as well and the route
@@ -349,8 +345,8 @@ set lines [list \
   "buffers_inserted $added" \
   "hold_endpoints_mended $mended" \
   "cells_resized $resized" \
-  "neighbour_cells $neighbours" \
   "nets_rerouted [dict size $changed]" \
+  "nets_precleared $precleared" \
   "route_attempts $attempts" \
   "route_minutes [format %.1f $route_minutes]" \
   "stage_minutes [format %.1f [expr {([clock seconds] - $start) / 60.0}]]" \
