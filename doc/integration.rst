@@ -264,12 +264,12 @@ edge.
      - Source
    * - ``core_clk``
      - SS
-     - 848.5 to 989.0 ps over every register, the tiles' included
-     - flat timing of run "top 10" with the tile of run "tile 7", sign-off's
+     - 922.6 to 1,030.7 ps over every register, the tiles' included
+     - flat timing of run "top 14" with the tile of run "tile 7", sign-off's
        extracted parasitics
    * - ``core_clk``
      - FF
-     - 553.6 to 664.9 ps over every register, the tiles' included
+     - 608.6 to 689.0 ps over every register, the tiles' included
      - the same
    * - ``core_clk``
      - TT
@@ -277,9 +277,9 @@ edge.
      -
    * - ``fab_clk``
      - SS, FF
-     - mean 149.6 ps at SS and 83.8 ps at FF over its 108 port registers,
-       8.2 ps and 3.2 ps about the mean
-     - flat timing of run "top 10"
+     - mean 169.8 ps at SS and 95.4 ps at FF over its 108 port registers,
+       17.9 ps and 14.1 ps about the mean
+     - flat timing of run "top 14"
    * - ``fab_clk``
      - TT
      - from the Liberty view
@@ -287,9 +287,9 @@ edge.
 
 Figures that the table does not give come from the top's Liberty views,
 one for each corner, which ``make views`` writes to ``build/views/mrt_top/``.
-The figures above are those of run "top 10", which is routed but not
-signed off: its spread over every ``core_clk`` register, 140.6 ps at SS,
-is over the 100 ps that the plan sets.
+The figures above are those of run "top 14", which sign-off passes: its
+spread over every ``core_clk`` register, 108.2 ps at SS, is over the 100
+ps that the plan sets (80.4 ps at FF is within it).
 
 Port timing
 -----------
@@ -428,20 +428,19 @@ estimate, to be replaced once the SoC's own SRAMs are known.
        16, added to what the view gives
      - planned figures, in the sign-off power and drop checks
    * - block power on the testbench workload
-     - 98.4 mW, the SRAMs' 38.4 mW included
-     - sign-off of run "top 10"
+     - 98.6 mW, the SRAMs' 38.4 mW included
+     - sign-off of run "top 14"
    * - static drop in the top
-     - 1.42% on VDD and 1.38% on VSS, within the 1.75% share, worst at
-       the node SRAMs of lanes 5 and 1 (1.80% and 1.77% in run "top 10"
-       before the M5 straps at 2.7 um)
-     - sign-off of run "top 13"
+     - 1.41% on VDD and 1.39% on VSS, within the 1.75% share (1.42% and
+       1.38% in run "top 13"; 1.80% and 1.77% in run "top 10" before the
+       M5 straps at 2.7 um)
+     - sign-off of run "top 14"
    * - hold at FF, with the SRAM clocks aimed 20 ps ahead of the flops
        that drive them
-     - +3.8 ps after the tree's repair (placement estimate, with the
-       flow's own margins); +5.1 ps in sign-off. Run "top 14", whose
-       post-route ECO did not finish, misses by 1.1 ps at one row SRAM
-       address pin in sign-off's slack check
-     - run "top 13", clock tree and sign-off; run "top 14", slack check
+     - +11.3 ps after the tree's repair (placement estimate, with the
+       flow's own margins); -1.1 ps at one row SRAM address pin after the
+       detailed route, +8.6 ps in sign-off after the post-route ECO
+     - run "top 14", clock tree, slack check before the ECO, and sign-off
 
 A real SRAM with another hold time, delay or power changes the block's
 hold buffers, power and static drop with it.

@@ -672,6 +672,127 @@ miss under its row.
      - pass
      - 4 pins over (without the ECO)
 
+Run "top 14": the post-route ECO stage
+--------------------------------------
+
+The ECO stage of run "top 14" ran three more times on the same routed
+database (``make -f flow/flow.mk top-gds TOP_TILE_PREREQ= MRT_THREADS=14``;
+each time the repair placed the same 44 cells, 37 slew buffers on 40 nets,
+9 resized cells and 6 + 1 hold buffers, and took setup from +27.6 to +28.6
+ps and hold from -1.5 to +8.9 ps on the flow's extraction, with no pin
+over slew):
+
+.. code-block:: text
+
+   commit 44a6cb2  105 nets to reroute; stopped by hand in the route's first pass to try the next change
+   commit 82c5ece  the nets of every cell within 1.08 um (or one row) of a changed cell
+                   rerouted too: 555 cells, 887 nets
+                   DRT-0199 2968, 382, then DRT-1231 on g_lane[2].u_slice/access_wdata_q[5]/SI
+                   (the same pin, in the same pass as before), wires of net18281 removed,
+                   DRT-0199 3352, 764, 723, then 382 for 61 passes; 127 minutes of route
+                   MRT-ERROR 382 router violations after the ECO route
+   commit bb81117  105 nets, and the listed pin's net cleared ahead of the route
+                   (flow/mrt_top/eco_pins.txt)
+                   DRT-0199 1181, 327, 322, 0 in 30.2, 26.2, 2.9 and 2.6 minutes;
+                   one attempt, 63.5 minutes of route, 66.6 for the stage
+
+The 382 violations left by the second run are 309 metal spacing, 27 cut
+spacing, 20 end-of-line keep-out, 14 shorts and 12 others, 246 of them
+against VDD or VSS on M2, most on the gated clock nets (``header_clk``,
+``rsp_clk``, ``hold_clk``, ``clknet_0_*``) that the neighbour rule had
+sent to the router again; the router did not reduce them in 61 passes.
+The rule also did not keep the route from stopping on DRT-1231 at the
+same pin, so it is taken out again. The router stops there at the same
+point in every run at 14 threads, and a route with that net's wires
+removed goes past it, so the pin is listed and its net is cleared ahead of
+the route.
+
+The third run (commit bb81117) is run "top 14"'s ECO: one route attempt,
+0 router violations, no antenna net. Its final stage read setup +28.4 ps
+at SS and hold +8.6 ps at FF on the flow's extraction (hold +23.1 ps at
+SS), 30,014 cells, 4,179.0 um2, 9.1% SLVT, and the GDS was written
+(``make`` went on to the final stage and the GDS by itself).
+
+Sign-off of run "top 14"
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+With the hold and slew rows of run "top 14" taken out of
+``signoff/pending``, ``signoff run signoff/mrt_top.toml --record -j 14
+--out build/signoff/mrt_top`` on the scripts of commit bb81117 took 62
+minutes (DRC 3,695 s of it):
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed
+   PASS  slack        42 of 42 items passed
+   PASS  clocks       16 of 16 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  lvs          7 of 7 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  routing      6 of 6 items passed
+   figures: ... power_mw=98.607 period_ns=1.111 setup_slack_ns=0.028212 hold_slack_ns=0.008599 ...
+   SIGNOFF PASS mrt_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Static drop 1.41% on VDD and 1.39% on VSS (sign-off's ``ir`` logs). The
+tile was signed off in its own run ("tile 7"); one ``make signoff`` from a
+clean checkout over both levels has not been run.
+
+Flat timing on run "top 14"
+---------------------------
+
+``make flat-timing`` on the sign-off netlists and parasitics of run "top
+14" after its ECO (``build/signoff/mrt_top``) and of run "tile 7", at
+commit bb81117, whose script now runs the four sessions side by side (16
+minutes, against 44 one after another):
+
+.. code-block:: text
+
+   FAIL  func/slow   clock_spread                 108.2 ps  target <= 100  922.6 at g_lane[7].u_tile/u_properties/p_y[1] to 1030.7 at g_lane[5].u_slice/u_node_feeder/hold_low_q[31]
+   FAIL  func/slow   port_spread_top_core_clk      34.9 ps  target <= 25  worst g_lane[1].u_port_reset_sync/sync_q
+   FAIL  func/slow   sram_clock_no_later          -26.9 ps  target >= 0  g_lane[1] node, driver g_lane[1].u_slice/access_wdata_q[14]
+   FAIL  func/slow   sram_clock_window             47.5 ps  target <= 20  g_lane[3] row, driver g_lane[3].u_slice/u_row_feeder/read_column_q[5]
+   FAIL  func/fast   sram_clock_no_later          -10.6 ps  target >= 0  g_lane[0] node, driver g_lane[0].u_tile/res_ready
+   FAIL  func/fast   sram_clock_window             33.0 ps  target <= 20  g_lane[3] node
+   PASS  func/fast   hold_wns                       3.3 ps  target >= 0
+   PASS  func/fast   clock_spread                  80.4 ps  target <= 100
+   PASS  func/fast   port_spread_top_core_clk      24.0 ps  target <= 25
+   FAIL  shift/slow  port_spread_top_core_clk      41.3 ps  target <= 25  worst g_lane[7].u_tile/u_weighted/s2_low_row[2][18]
+   FLAT FAIL: 12 of 60 figures fail in 15 min 38 s
+
+Against run "top 10" (27 of 60 fail): hold at FF from -23.0 to +3.3 ps
+(every session passes), clock spread from 140.6 to 108.2 ps at SS and
+from 111.3 to 80.4 ps at FF (passing), the top's port register spread
+from 57.5 to 34.9 ps at SS and from 48.1 to 24.0 ps at FF (passing), the
+SRAM window from 59.9 to 47.5 ps and the SRAM lead from -46.2 to -26.9
+ps. Setup (+17.2 ps at SS), the tile's port register spread (21.7 ps), the
+fab_clk port registers (17.9 ps) and the annotation (100% of 435,223
+drivers) pass. The same script on the sign-off check of run "top 14"
+before its ECO (``build/signoff/top14_check``) failed 18 of 60, hold
+-3.8 ps at FF on a lane input among them; the ECO's hold repair closed it.
+In mode shift the top's port register spread reads 41.3 ps at SS, worst a
+tile flop that is a port register there only through its scan path.
+
+The clock spread at SS is the tile's own spread plus the spread of the
+lanes' arrivals. Each tile copy spans 81.1 ps from its earliest to its
+latest flop; the lane means run from 970.6 ps (lane 7) to 997.2 ps (lane
+5), and the top's own flops from 947.2 to 1,030.7 ps:
+
+.. code-block:: text
+
+   lane          0      1      2      3      4      5      6      7
+   mean (ps)  990.0  996.0  976.1  991.6  990.6  997.2  983.5  970.6
+
+Lane 7's tile is 26.6 ps early against lane 5's; the top's tree balanced
+the placed lane groups to 958.4 to 1,013.4 ps, lane 7's at 960 to 969
+ps. A balance that brings every tile pin within 19 ps of the others, with
+the top's own flops inside the tiles' range, would keep the spread within
+100 ps with the tile as it is. The SRAM figures take every flop that
+drives an SRAM input, the tile's ``res_ready`` among them at FF, while the
+top's balance aims each SRAM at the mean arrival of the top's own driving
+flops less 10 ps; an SRAM whose drivers spread over more than 20 ps can't
+meet the window that way, and the balance does not see the tile's
+drivers. Neither change has been tried.
+
 Tile electrical
 ---------------
 

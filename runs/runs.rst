@@ -252,15 +252,15 @@ records below the table give causes and fixes.
      - 0 (router, and after the ECO route)
      - 29,964 own
      - die 945.918 x 157.68 um
-   * - top 14: top 13 with the setup uncertainty kept at the tiles' clock pins, port budgets read on each stage's parasitics, no lane-input hold margin (c050942)
+   * - top 14: top 13 with the setup uncertainty kept at the tiles' clock pins, port budgets read on each stage's parasitics, no lane-input hold margin (c050942); its ECO stage with the DRT-1231 pin cleared ahead of the route (bb81117)
      - 432ac3f (tile 7 inside)
-     - detailed route; the ECO stage stopped at the 2-hour stage limit, final run without it; sign-off slack, electrical and clocks only
-     - +27.2 (sign-off, SS)
+     - GDS, full sign-off (SIGNOFF PASS, 29 checks)
+     - +28.2 (sign-off, SS)
      - 0
-     - -1.1 (sign-off, FF, one SRAM address pin, without the ECO)
+     - +8.6 (sign-off, FF)
      - 0
-     - 0 (router)
-     - 29,970 own
+     - 0 (router, and after the ECO route)
+     - 30,014 own
      - die 945.918 x 157.68 um
 
 Records: ``tile_first_synthesis.rst`` (cell count and window depth),

@@ -16,7 +16,7 @@ AHB-Lite slave for trees and group headers. The kit is ASAP7, with
 The tile after routing (run "tile 7" in `runs/runs.rst`, on the outline
 fixed at RTL freeze): the reconstruct unit under the north edge, the window
 file in the middle with the weighted predictor around it, the walker by the
-node pins on the east edge. The routed top of run "top 13", on the same
+node pins on the east edge. The routed top of run "top 14", on the same
 outline with that tile inside, is below: the eight tiles in mirrored pairs
 with their row and node SRAMs, the feeders beside the SRAMs and the AHB
 slave in the west strip.
@@ -26,21 +26,17 @@ slave in the west strip.
 The tile is signed off on the frozen outline: run "tile 7" gives SIGNOFF
 PASS, 27 checks passing and the rest not applicable, and did so again when
 it was rebuilt from the committed files on a new machine, figure for
-figure. The top is not signed off. Run "top 13", built from the scan stage
-on that tile's routed views with the post-route ECO as a flow stage,
-routes with 0 violations. Its full sign-off passes 28 checks, DRC, LVS,
-equivalence, gate-level simulation and mutants among them, hold (+5.1 ps
-at FF) and the static drop (1.42% against 1.75%), and misses setup in mode
-func by 32.2 ps on lane inputs into the tiles. The cause was the flow's own
-SDC, which gave the tiles' clock pins a hold uncertainty and thereby took
-away their setup uncertainty. Run "top 14" repairs with it: sign-off's
-timing of its routed database gives setup +27.2 ps at SS, but its
-post-route ECO did not finish within the flow's stage limit, so hold at FF
-misses by 1.1 ps on one SRAM pin and 4 pins are over slew; the full
-sign-off has not run on it (`runs/closure.rst`). The own flat timing across
-the hierarchy failed 27 of 60 figures on run "top 10" and has not run
-since. The state of every target is below; what is open stands in
-`signoff/pending` with its figure.
+figure. The top is signed off too: run "top 14", built from the scan stage
+on that tile's routed views with the post-route ECO as a flow stage, gives
+SIGNOFF PASS on the scripts of commit bb81117, 29 checks passing (setup +28.2 ps at SS,
+hold +8.6 ps at FF, DRC, LVS, equivalence, gate-level simulation, static
+drop and mutants among them) and the rest not applicable
+(`runs/closure.rst`). The two levels were signed off in separate runs,
+not yet by one `make signoff` from a clean checkout. The design is not
+signed off as a whole: the own flat timing across the hierarchy fails 12
+of 60 figures on run "top 14" (core clock spread 108.2 ps against 100 at
+SS, the top's port register spread and the SRAM clock window). What is
+open stands in `signoff/pending` with its figure.
 
 ## Targets and results
 
@@ -57,9 +53,11 @@ same results. Run "top 13" was built by the scripts of commit 146d437
 on; synthesis and the tile unchanged) and signed off at commit 181a1c6.
 Run "top 14" was built by the scripts of commit c050942 (`make -f
 flow/flow.mk top-gds TOP_TILE_PREREQ= MRT_THREADS=14`, from the top's scan
-stage on, on the same tile views); its ECO stage stopped at the stage
-limit, its final stage was run by hand on the routed database, and
-`signoff run --only slack,electrical,clocks` ran on it at commit c050942.
+stage on, on the same tile views) up to its detailed route, and by those
+of commit bb81117 from its post-route ECO stage on (the same command); it
+was signed off on those scripts with its hold and slew rows out of
+`signoff/pending` (`signoff run signoff/mrt_top.toml --record -j 14`, 62
+minutes), and its flat timing ran on the same results.
 Top figures from earlier runs name them. `runs/` has each
 run's record, and `runs/closure.rst` the closure work by violation class.
 
@@ -79,48 +77,47 @@ run's record, and `runs/closure.rst` the closure work by violation class.
 | Tile electrical | Liberty | no pin over a limit (135 over slew in tile 6) | tile 7 sign-off | met |
 | Tile DRC, LVS, routing | clean | clean | tile 7 sign-off | met |
 | Tile power, static drop | 0.75% | 1.88 mW, 0.16% | tile 7 sign-off | met |
-| Tile port register spread | 25 ps (review R7) | 24.3 ps at SS (26.4 ps in tile 6); 21.7 ps inside the top on flat timing | tile 7 sign-off; flat timing of top 10 | met |
-| SLVT share | at most 25% | tile 17.55% (tile 7), top 9.15% (top 10) | own report | met |
+| Tile port register spread | 25 ps (review R7) | 24.3 ps at SS (26.4 ps in tile 6); 21.7 ps inside the top on flat timing | tile 7 sign-off; flat timing of top 14 | met |
+| SLVT share | at most 25% | tile 17.55% (tile 7), top 9.1% (top 14, the flow's final report) | own report | met |
 | Window file | every flop on scan, box and slack reported | 1,138 flops, all on chains, 57.4 x 81.5 um, 577.4 ps at SS | tile 7, `runs/window_file.rst` | met |
-| Top clock tree | balanced to the tiles | lane groups 947.0 to 1,016.3 ps at SS after the tree's buffers are placed; clock slew 22.1 ps at TT | top 10 clock tree, sign-off | met in sign-off; flat spread open (below) |
-| Top routing | no overflow, no violation | no overflow, 0 router violations after the detailed route and after the ECO route, sign-off routing check passes (top 13); top 14: 0 after the detailed route, ECO route unfinished | top 13, top 14 | met on top 13 |
-| Top setup in mode func | 0 | +27.2 ps at SS (-32.2 ps on 28 endpoints in top 13) | top 14, sign-off's slack check only | met on top 14; full sign-off not run |
-| Top hold at FF | 0 | -1.1 ps on 1 endpoint, an SRAM address pin, without the ECO (+5.1 ps in top 13) | top 14, sign-off's slack check only | open |
-| Top electrical | Liberty | 4 pins over slew, worst 0.363 ns against 0.32, without the ECO (clean in top 10 and top 13) | top 14, sign-off's electrical check only | open |
-| Top clock slew, port skew | 60 ps at TT, 55.6 ps | 22.1 ps, 36.9 ps at SS (304.0 ps and 66.6 ps in top 6) | top 10 sign-off | met |
-| Top DRC, LVS | clean | pass (DRC on sign-off's 304 windows; the SRAMs are black boxes) | top 10 sign-off | met |
-| Top static drop | 1.75% | 1.42% on VDD, 1.38% on VSS (1.80% and 1.77% in top 10, at the clock root buffers) | top 13 sign-off | met |
-| Top placement, grid, power, parasitics, corners, equivalence, gate-level simulation | sign-off | pass, 98.4 mW | top 10 sign-off | met |
-| Flat timing (own script) | clock spread 100 ps, port spread 25 ps, SRAM window 20 ps, 0.1% unannotated | 140.6 ps, top 57.5 ps and tile 21.7 ps, SRAM 59.9 ps, 0.0%; hold -23.0 ps at FF at the tile inputs | top 10 with tile 7 | open (27 of 60 figures fail) |
+| Top clock tree | balanced to the tiles | lane groups 958.4 to 1,013.4 ps at SS after the tree's buffers are placed | top 14 clock tree, sign-off | met in sign-off; flat spread open (below) |
+| Top routing | no overflow, no violation | no overflow, 0 router violations after the detailed route and after the ECO route, sign-off routing check passes | top 14 sign-off | met |
+| Top setup in mode func | 0 | +28.2 ps at SS (-32.2 ps on 28 endpoints in top 13) | top 14 sign-off | met |
+| Top hold at FF | 0 | +8.6 ps (-1.1 ps on top 14 before its ECO) | top 14 sign-off | met |
+| Top electrical | Liberty | no pin over a limit (4 over slew on top 14 before its ECO) | top 14 sign-off | met |
+| Top clock slew, port skew | 60 ps at TT, 55.6 ps | 16 of 16 clock items pass (22.1 ps and 36.9 ps on top 10; top 14's figures not read out) | top 14 sign-off | met |
+| Top DRC, LVS | clean | pass (DRC on sign-off's windows; the SRAMs are black boxes) | top 14 sign-off | met |
+| Top static drop | 1.75% | 1.41% on VDD, 1.39% on VSS | top 14 sign-off | met |
+| Top placement, grid, power, parasitics, corners, equivalence, gate-level simulation | sign-off | pass, 98.6 mW | top 14 sign-off | met |
+| Flat timing (own script) | clock spread 100 ps, port spread 25 ps, SRAM window 20 ps, 0.1% unannotated | 108.2 ps at SS (80.4 at FF), top 34.9 ps and tile 21.7 ps, SRAM window 47.5 ps and lead -26.9 ps, 0.0%; setup +17.2 ps, hold +3.3 ps at FF | top 14 with tile 7 | open (12 of 60 figures fail; 27 on top 10) |
 
 ## Open items
 
-- Top hold and slew on run "top 14": -1.1 ps at FF on one row SRAM address
-  pin and 4 pins over slew in lane 7's slice, the repairs of the post-route
-  ECO stage, which stopped at the flow's 2-hour stage limit after its
-  route met DRT-1231 once and started again from its first pass. The
-  stage now has a limit of 4 hours (not yet run with it).
-  Next: rerun the ECO, then the full sign-off of the top.
-- Top setup: closed on run "top 14" (+27.2 ps at SS in sign-off's slack
-  check). Runs "top 11" to "top 13" had timed setup into the tiles without
-  uncertainty, because the flow-only hold uncertainty on the tiles' clock
-  pins replaced the clock's there; the flow now gives the setup value on
-  the pins too, and reads its port budgets on each stage's parasitics.
+- Flat timing (own script, run "top 14" with tile 7): 12 of 60 figures
+  fail. The core clock spread is 108.2 ps at SS against 100: each tile
+  copy spans 81.1 ps and the lanes' means 26.6 ps (lane 7 earliest). The
+  top's port register spread is 34.9 ps at SS (41.3 ps in mode shift)
+  against 25, and the SRAM clock pins arrive up to 26.9 ps after a flop
+  that drives them, in a window of 47.5 ps against 20. Hold (+3.3 ps at
+  FF) and setup pass. Next: a balance that brings the tile pins within
+  19 ps of each other, and an SRAM aim that counts every driving flop,
+  the tile's among them (`runs/closure.rst`).
 - The tile's timing views leave out its on-chip variation derate
   (`write_timing_model` does not apply `set_timing_derate`): the fast view
   holds `res_data[29]` for 100.4 ps where the tile's own derated timing
   needs 111.2 ps. Sign-off reads the views as written; the flow covers the
-  gap with its own 12 ps at the tiles' clock pins. Flat timing sees it.
-- Flat timing (own script, run "top 10"): clock spread 140.6 ps against
-  100, the top's port register spread 57.5 ps against 25 (worst the core
-  reset synchronizer, whose registers runs "top 12" and "top 13" regroup
-  and move), SRAMs clocked up to 46.2 ps after a flop that drives them
-  with a 59.9 ps window against 20, and hold -23.0 ps at FF at the tile
-  inputs. Not yet run on top 13.
+  gap with its own 12 ps at the tiles' clock pins, and flat timing passes
+  hold at FF by 3.3 ps.
+- The top's ECO route stops with DRT-1231 on one pin of an untouched net
+  unless that net's wires are removed first; the pin is listed in
+  `flow/mrt_top/eco_pins.txt`. A different placement may stop on another
+  pin, which the stage then clears and routes again (up to four attempts
+  in its 4-hour limit).
 - Issue 11 ends with one `make signoff` from a clean checkout giving
-  SIGNOFF PASS at both levels; release 1.0 (the hand-off views from that
-  run) waits for it. `make views` ran on runs "tile 7" and "top 10"; its
-  excerpts are in `runs/`.
+  SIGNOFF PASS at both levels; it has not been run (the levels were signed
+  off in separate runs). Release 1.0 (the hand-off views from that run)
+  waits for it. `make views` ran on runs "tile 7" and "top 10"; its
+  excerpts in `runs/` are from those runs, not from run "top 14".
 
 ## Documents
 
