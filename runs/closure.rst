@@ -678,8 +678,9 @@ Run "top 14": the post-route ECO stage
 The ECO stage of run "top 14" ran three more times on the same routed
 database (``make -f flow/flow.mk top-gds TOP_TILE_PREREQ= MRT_THREADS=14``;
 each time the repair placed the same 44 cells, 37 slew buffers on 40 nets,
-9 resized cells and 6 + 1 hold buffers, and took setup from +27.6 to +28.6
-ps and hold from -1.5 to +8.9 ps on the flow's extraction, with no pin
+9 resized cells and 6 + 1 hold buffers; on the flow's extraction after
+the route, setup went from +27.6 to +28.6 ps and hold from -1.5 to +8.9 ps
+in the second run, and to +28.4 and +8.6 ps in the third, with no pin
 over slew):
 
 .. code-block:: text
