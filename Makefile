@@ -35,23 +35,54 @@ signoff-quick:
 
 # Every level from RTL to GDS, the sign-off of each, then the project's own
 # checks on the routed results. A failing step does not stop the later ones,
-# and the target fails if any step did.
+# and the target fails if any step did. The steps are targets of their own,
+# so that `make -j` runs the tile's sign-off and the checks that need only
+# the tile while the top is built: SIGNOFF_PARALLEL sets how many run at
+# once, SIGNOFF_JOBS the jobs of each sign-off run.
 OWN_CHECKS := reset-x scan-shift-tile scan-shift-top reports flat-timing
 OWN_ARGS_scan-shift-tile := NETLIST=$(BUILD)/mrt_tile/6_final.v
 OWN_ARGS_scan-shift-top := NETLIST=$(BUILD)/mrt_top/6_final.v TILE_NETLIST=$(BUILD)/mrt_tile/6_final.v
 OWN_ARGS_reports := REPORT_STAGE=6_final
+SIGNOFF_PARALLEL ?= 3
+SIGNOFF_JOBS ?= 8
+SIGNOFF_LEVEL_STEPS := $(addprefix signoff-level-,mrt_tile mrt_top)
+SIGNOFF_OWN_STEPS := $(addprefix signoff-own-,$(OWN_CHECKS))
+SIGNOFF_STEPS := $(SIGNOFF_LEVEL_STEPS) $(SIGNOFF_OWN_STEPS)
 
-signoff: layout
+# What each step waits for. SIGNOFF_BUILD=0 takes the routed results as
+# they stand and starts no flow stage.
+SIGNOFF_BUILD ?= 1
+ifneq ($(SIGNOFF_BUILD),0)
+signoff-level-mrt_tile: tile-gds tile-abstract
+signoff-level-mrt_top: layout
+signoff-own-scan-shift-tile: tile-gds
+signoff-own-scan-shift-top: layout
+signoff-own-reports: layout
+endif
+signoff-own-flat-timing: signoff-level-mrt_tile signoff-level-mrt_top
+
+.PHONY: $(SIGNOFF_STEPS) signoff-steps
+
+$(SIGNOFF_LEVEL_STEPS): signoff-level-%:
+	@mkdir -p $(BUILD)/signoff
+	@signoff run signoff/$*.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/$* > $(BUILD)/signoff/$*.log 2>&1; \
+	  tail -1 $(BUILD)/signoff/$*.log; \
+	  grep -q '^SIGNOFF PASS' $(BUILD)/signoff/$*.log || echo $* >> $(BUILD)/signoff/failed
+
+$(SIGNOFF_OWN_STEPS): signoff-own-%:
+	@mkdir -p $(BUILD)/signoff
+	@$(MAKE) --no-print-directory $* $(OWN_ARGS_$*) > $(BUILD)/signoff/$*.log 2>&1 \
+	  && echo "own check $*: pass" \
+	  || { echo "own check $*: FAIL, see $(BUILD)/signoff/$*.log"; echo $* >> $(BUILD)/signoff/failed; }
+
+signoff-steps: $(SIGNOFF_STEPS)
+
+signoff:
 	@mkdir -p $(BUILD)/signoff; rm -f $(BUILD)/signoff/failed
-	@$(foreach level,mrt_tile mrt_top,\
-	  signoff run signoff/$(level).toml --out $(BUILD)/signoff/$(level) > $(BUILD)/signoff/$(level).log 2>&1; \
-	  tail -1 $(BUILD)/signoff/$(level).log; \
-	  grep -q '^SIGNOFF PASS' $(BUILD)/signoff/$(level).log || echo $(level) >> $(BUILD)/signoff/failed;)
-	@$(foreach check,$(OWN_CHECKS),\
-	  $(MAKE) --no-print-directory $(check) $(OWN_ARGS_$(check)) > $(BUILD)/signoff/$(check).log 2>&1 \
-	    && echo "own check $(check): pass" \
-	    || { echo "own check $(check): FAIL, see $(BUILD)/signoff/$(check).log"; echo $(check) >> $(BUILD)/signoff/failed; };)
-	@test ! -s $(BUILD)/signoff/failed
+	@$(MAKE) --no-print-directory -j $(SIGNOFF_PARALLEL) signoff-steps; \
+	  status=$$?; test $$status -eq 0 || echo "a step of make signoff stopped with status $$status" >> $(BUILD)/signoff/failed
+	@if test -s $(BUILD)/signoff/failed; then echo "make signoff: failed: $$(sort -u $(BUILD)/signoff/failed | tr '\n' ' ')"; exit 1; fi
+	@echo "make signoff: every level and own check passed"
 
 ci:
 	bash scripts/ci_checks.sh
