@@ -804,7 +804,7 @@ only the small trees below each root.
 Top
 ~~~
 
-The top's ``core_clk`` tree is built in five steps:
+The top's ``core_clk`` tree is built in six steps, the last after routing:
 
 #. The trunk, a line of ``BUFx12f`` buffers no more than 80 um apart, runs
    from the pin 10 um into the core, down the west strip to the middle of
@@ -839,6 +839,20 @@ The top's ``core_clk`` tree is built in five steps:
    SRAM's address, data, write enable and chip enable. The tile flops that
    drive a node SRAM are not seen by this aim, because the tile is a macro
    at the top.
+#. After routing, the ECO stage balances the same groups again on the
+   parasitics extracted from the routed database
+   (``flow/scripts/eco_clock.tcl``), since the routed wires from a lane's
+   tap to its roots differ from the placement estimate by up to 40 ps. A
+   tile's group now counts as its pin's arrival plus the mean of the
+   tile's port registers after its pin (260.4 ps at SS, the same in every
+   lane on the flat timing of run "top 14"). The target is the median of
+   the eight tiles' port register means; each register group, clock gate
+   and tile pin is brought to it, and each SRAM clock pin to 4 ps ahead of
+   its earliest driving flop, the tile's port registers among them. The
+   stage changes only the delay cells ahead of each root: it adds or
+   removes ``BUFx2`` and ``BUFx4`` cells in LVT or SLVT (20 to 28 ps each
+   at SS), whichever combination comes nearest. The hold repair of the
+   same stage then sees the new clock.
 
 ``fab_clk`` has a tree of the builder's in the west strip. At the top the
 clock nets route on M4 to M7.

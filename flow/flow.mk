@@ -255,8 +255,11 @@ $(eval $(call mrt_back_stage,$(TOP_DIR),$(TOP_BACK_ENV) MRT_CLOCKS_BUILT=1,5_2_r
 # at FF to the ECO margin, slew and capacitance, then an ECO route. A routed
 # database that needs none of it passes unchanged. Final reads its result.
 # MRT_ECO_PINS lists pins whose nets lose their wires ahead of the ECO route.
+# MRT_ECO_SETTINGS names the level's ECO settings, the clock balance that
+# comes first among them.
 TOP_ECO_PINS = $(MRT_FLOW_DIR)/mrt_top/eco_pins.txt
-$(eval $(call mrt_back_stage,$(TOP_DIR),$(TOP_BACK_ENV) MRT_CLOCKS_BUILT=1 MRT_ECO_PINS=$(TOP_ECO_PINS),5_3_eco,5_2_route,$(MRT_SCRIPTS)/eco.tcl $(TOP_BACK_FILES) $(TOP_ECO_PINS)))
+TOP_ECO_SETTINGS = $(MRT_FLOW_DIR)/mrt_top/eco.tcl
+$(eval $(call mrt_back_stage,$(TOP_DIR),$(TOP_BACK_ENV) MRT_CLOCKS_BUILT=1 MRT_ECO_PINS=$(TOP_ECO_PINS) MRT_ECO_SETTINGS=$(TOP_ECO_SETTINGS),5_3_eco,5_2_route,$(MRT_SCRIPTS)/eco.tcl $(TOP_BACK_FILES) $(TOP_ECO_PINS) $(TOP_ECO_SETTINGS) $(MRT_SCRIPTS)/eco_clock.tcl $(MRT_SCRIPTS)/top_clock.tcl))
 # The ECO route may run twice: it starts again when the router stops on a
 # pin without an access point (DRT-1231). In run "top 14" the first attempt
 # stopped after 52 minutes and the second's first pass took 31, and the

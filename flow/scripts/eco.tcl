@@ -3,6 +3,11 @@
 set script [file normalize [info script]]
 source [file join [file dirname $script] load.tcl]
 
+# The level's ECO settings (MRT_ECO_SETTINGS), read by this stage alone
+if {[info exists ::env(MRT_ECO_SETTINGS)]} {
+  source $::env(MRT_ECO_SETTINGS)
+}
+
 set block [ord::get_db_block]
 set_propagated_clock [all_clocks]
 if {![design_is_routed]} {
@@ -90,7 +95,8 @@ set hold_margin [expr {[info exists ::env(MRT_ECO_HOLD_MARGIN_PS)] ? $::env(MRT_
 # capacitance at their limits, goes on unchanged: the ECO route costs about
 # as much as the first pass of a full route (27 minutes at 14 threads on
 # the top).
-if {$hold_before >= $hold_margin && $setup_before >= 0 && $slew_before == 0 && $cap_before == 0} {
+set clock_eco [expr {[info exists ::env(MRT_ECO_CLOCK)] && $::env(MRT_ECO_CLOCK)}]
+if {!$clock_eco && $hold_before >= $hold_margin && $setup_before >= 0 && $slew_before == 0 && $cap_before == 0} {
   puts "no repair needed: hold $hold_before ps against a margin of $hold_margin ps"
   write_db $out/$stage.odb
   mrt_write_report $out/$stage.rpt [list \
@@ -137,6 +143,23 @@ foreach net [$block getNets] {
 # passes, iterations, footprint matching and verbosity.
 global_route -start_incremental
 est::set_parasitics_src placement
+
+# The level's clock balance on the extracted parasitics (MRT_ECO_CLOCK set
+# to 1 among the level's ECO settings; see eco_clock.tcl), ahead of the
+# repair, which then times the clock as balanced.
+set clock_lines {}
+if {$clock_eco} {
+  source [file join [file dirname $script] eco_clock.tcl]
+  set clock_lines [mrt_eco_clock $block]
+  lassign [mrt_measure clock] setup_clock hold_clock
+  lappend clock_lines "setup_wns_ss_ps_after_clock [format %.1f $setup_clock]" \
+    "hold_wns_ff_ps_after_clock [format %.1f $hold_clock]"
+  puts "after the clock balance: setup $setup_clock ps (SS), hold $hold_clock ps (FF)"
+  if {[info exists ::env(MRT_ECO_CLOCK_ONLY)]} {
+    mrt_write_report $out/${stage}_clock.rpt $clock_lines
+    exit
+  }
+}
 mrt_repair_design
 
 set buffer_pct [expr {[info exists ::env(MRT_HOLD_BUFFER_PCT)] ? $::env(MRT_HOLD_BUFFER_PCT) : 20}]
@@ -148,30 +171,38 @@ if {[catch {rsz::repair_hold [sta::time_ui_sta $::env(SETUP_SLACK_MARGIN)] [sta:
   puts "hold repair stopped at the buffer limit of $buffer_pct%"
 }
 
-# The hold repair can leave a few endpoints short (RSZ-0064). Each gets a
-# BUFx2 ahead of it where setup can take one: the cell adds 20 to 35 ps at
-# SS under a light load, so 60 ps of setup slack on top of the margin is
-# asked for. The delay cells HB*xp67 are on the dont-use list.
-set short {}
-foreach end [find_timing_paths -path_delay min -scenes fast -slack_max 0 -group_path_count 1000 -endpoint_path_count 1] {
-  lappend short [get_full_name [get_property $end endpoint]]
-}
+# The hold repair can leave a few endpoints short (RSZ-0064). Each
+# endpoint under MRT_ECO_MEND_MARGIN_PS (by default 0 ps) gets a BUFx2 ahead
+# of it where setup can take one, in up to three rounds: the cell adds 20
+# to 35 ps at SS under a light load, so 60 ps of setup slack on top of the
+# margin is asked for. The delay cells HB*xp67 are on the dont-use list.
+set mend_margin [expr {[info exists ::env(MRT_ECO_MEND_MARGIN_PS)] ? $::env(MRT_ECO_MEND_MARGIN_PS) : 0}]
 set mended 0
 set unmended 0
-foreach name $short {
-  set pin [get_pins -quiet $name]
-  if {$pin eq ""} {
-    set pin [get_ports $name]
+for {set round 0} {$round < 3} {incr round} {
+  set short {}
+  foreach end [find_timing_paths -path_delay min -scenes fast -slack_max $mend_margin -group_path_count 1000 -endpoint_path_count 1] {
+    lappend short [get_full_name [get_property $end endpoint]]
   }
-  if {[get_property $pin slack_max] > $::env(SETUP_SLACK_MARGIN) + 60} {
-    # Without a name of its own the buffer's insertion crashed on run
-    # "top 13" (signal 11 in dbBlock::makeNewInstName).
-    insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [list $name] \
-      -buffer_name eco_hold_$mended -net_name eco_hold_${mended}_net
-    incr mended
-  } else {
-    incr unmended
+  set unmended 0
+  set round_mended 0
+  foreach name $short {
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+      set pin [get_ports $name]
+    }
+    if {[get_property $pin slack_max] > $::env(SETUP_SLACK_MARGIN) + 60} {
+      # Without a name of its own the buffer's insertion crashed on run
+      # "top 13" (signal 11 in dbBlock::makeNewInstName).
+      insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [list $name] \
+        -buffer_name eco_hold_$mended -net_name eco_hold_${mended}_net
+      incr mended
+      incr round_mended
+    } else {
+      incr unmended
+    }
   }
+  if {!$round_mended} break
 }
 puts "hold endpoints mended with a buffer: $mended, left for lack of setup slack: $unmended"
 
@@ -351,7 +382,7 @@ set lines [list \
   "route_minutes [format %.1f $route_minutes]" \
   "stage_minutes [format %.1f [expr {([clock seconds] - $start) / 60.0}]]" \
   "antenna_nets $antennas" \
-  "router_violations $violations"]
+  "router_violations $violations" {*}$clock_lines]
 if {$violations} {
   file rename -force $out/${stage}_routed.odb $out/${stage}_failed.odb
   mrt_write_report $out/${stage}_failed.rpt $lines
