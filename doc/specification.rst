@@ -847,7 +847,7 @@ The top's ``core_clk`` tree is built in six steps, the last after routing:
    tile's port registers after its pin (260.4 ps at SS, the same in every
    lane on the flat timing of run "top 14"). The target is the median of
    the eight tiles' port register means; each register group, clock gate
-   and tile pin is brought to it, and each SRAM clock pin to 4 ps ahead of
+   and tile pin is brought to it, and each SRAM clock pin to 10 ps ahead of
    its earliest driving flop, the tile's port registers among them. The
    stage changes only the delay cells ahead of each root: it adds or
    removes ``BUFx2`` and ``BUFx4`` cells in LVT or SLVT (20 to 28 ps each
@@ -899,25 +899,34 @@ Results
      - +15.7 ps with 3,496 hold buffers, the delay cells free and the
        20 ps SRAM lead
      - "top 10", clock tree, placement estimate
+   * - tile port register means after the post-route balance, at SS
+     - the median of the eight
+     - 983.8 to 996.7 ps (970.6 to 997.2 ps on "top 14"; 993.2 to 997.9 ps
+       planned)
+     - "top 16" with "tile 7", flat timing
    * - top clock slew at TT
      - 60 ps
      - 22.1 ps, no pin over (304.0 ps on 205 pins in run "top 6")
      - "top 10", sign-off
    * - top port registers about their mean at SS
      - 25 ps (sign-off's bar 55.6 ps)
-     - 36.9 ps in sign-off, 57.5 ps on flat timing
-     - "top 10", sign-off and flat timing with "tile 7"
+     - 18.8 ps in mode func and 30.4 ps in mode shift on flat timing (34.9
+       ps in mode func on "top 14", 57.5 ps on "top 10")
+     - "top 16" with "tile 7", flat timing
    * - every ``core_clk`` sink, flat
      - 100 ps
-     - 140.6 ps at SS, 111.3 ps at FF
-     - "top 10" with "tile 7", flat timing
+     - 94.0 ps at SS, 81.8 ps at FF (108.2 ps at SS on "top 14", 140.6 ps
+       on "top 10")
+     - "top 16" with "tile 7", flat timing
    * - SRAM clock against its drivers, flat
      - 0 to 20 ps ahead
-     - up to 46.2 ps behind, window 59.9 ps
-     - "top 10" with "tile 7", flat timing
+     - up to 3.5 ps behind, window 37.4 ps; lane 0's row SRAM within both
+       (26.9 ps behind and 47.5 ps on "top 14")
+     - "top 16" with "tile 7", flat timing
 
-The tile meets its targets. The top's routed figures are those of run
-"top 10", the whole flow on the routed tile of run "tile 7": its clock
-slew and port skew meet sign-off's limits, while the flat spread across
-the hierarchy, the port register spread that the plan aims at and the SRAM
-window are still open.
+The tile meets its targets. The top's clock slew figure is that of run
+"top 10", the whole flow on the routed tile of run "tile 7"; the flat
+figures are those of run "top 16", which balanced the clock again after
+routing. The flat spread across the hierarchy and the port register
+spread in mode func now meet the plan; the SRAM order and window, and the
+port register spread in mode shift, are still open.

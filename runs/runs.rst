@@ -262,6 +262,26 @@ records below the table give causes and fixes.
      - 0 (router, and after the ECO route)
      - 30,014 own
      - die 945.918 x 157.68 um
+   * - top 15: top 14's routed database, its ECO stage with the clock balanced again on the extracted parasitics ahead of the hold repair (edcc26e with an SRAM lead of 4 ps, hold margin 5 ps, buffer mending below 0 ps)
+     - 432ac3f (tile 7 inside)
+     - GDS, full sign-off (SIGNOFF PASS, 29 checks); flat timing 15 of 60 fail
+     - +29.8 (sign-off, SS)
+     - 0
+     - +9.5 (sign-off, FF); -2.8 on flat timing
+     - 0
+     - 0 (router, after the ECO route)
+     - 30,000 own
+     - die 945.918 x 157.68 um
+   * - top 16: top 15's ECO stage with the hold margin and buffer mending at 8 ps and the SRAM lead at 10 ps (edcc26e); flat timing 9 of 60 fail, only the SRAM figures and the port spread in mode shift
+     - 432ac3f (tile 7 inside)
+     - GDS, sign-off (SIGNOFF PASS, 29 checks)
+     - +30.8 (sign-off, SS)
+     - 0
+     - +9.5 (sign-off, FF); +4.6 on flat timing
+     - 0
+     - 0 (router, after the ECO route)
+     - 29,999 own
+     - die 945.918 x 157.68 um
 
 Records: ``tile_first_synthesis.rst`` (cell count and window depth),
 ``placement.rst`` (both levels' placement runs) and ``backend.rst`` (scan,

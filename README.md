@@ -16,7 +16,7 @@ AHB-Lite slave for trees and group headers. The kit is ASAP7, with
 The tile after routing (run "tile 7" in `runs/runs.rst`, on the outline
 fixed at RTL freeze): the reconstruct unit under the north edge, the window
 file in the middle with the weighted predictor around it, the walker by the
-node pins on the east edge. The routed top of run "top 14", on the same
+node pins on the east edge. The routed top of run "top 16", on the same
 outline with that tile inside, is below: the eight tiles in mirrored pairs
 with their row and node SRAMs, the feeders beside the SRAMs and the AHB
 slave in the west strip.
@@ -26,17 +26,22 @@ slave in the west strip.
 The tile is signed off on the frozen outline: run "tile 7" gives SIGNOFF
 PASS, 27 checks passing and the rest not applicable, and did so again when
 it was rebuilt from the committed files on a new machine, figure for
-figure. The top is signed off too: run "top 14", built from the scan stage
-on that tile's routed views with the post-route ECO as a flow stage, gives
-SIGNOFF PASS on the scripts of commit bb81117, 29 checks passing (setup +28.2 ps at SS,
-hold +8.6 ps at FF, DRC, LVS, equivalence, gate-level simulation, static
-drop and mutants among them) and the rest not applicable
+figure. The top: run "top 16" is run "top 14"'s routed database through
+the post-route ECO stage of commit edcc26e, which balances the clock again
+on the extracted parasitics before its hold repair. It gives SIGNOFF PASS
+on those scripts, 29 checks passing (setup +30.8 ps at SS, hold +9.5 ps at
+FF, DRC, LVS, equivalence, gate-level simulation, static drop and mutants
+among them) and the rest not applicable.
+Run "top 14" (SIGNOFF PASS, setup +28.2 ps, hold +8.6 ps) and run "top 15"
+(SIGNOFF PASS, setup +29.8 ps, hold +9.5 ps) came before it
 (`runs/closure.rst`). The two levels were signed off in separate runs,
 not yet by one `make signoff` from a clean checkout. The design is not
-signed off as a whole: the own flat timing across the hierarchy fails 12
-of 60 figures on run "top 14" (core clock spread 108.2 ps against 100 at
-SS, the top's port register spread and the SRAM clock window). What is
-open stands in `signoff/pending` with its figure.
+signed off as a whole: the own flat timing across the hierarchy fails 9
+of 60 figures on run "top 16", the SRAM clock figures in every session and
+the top's port register spread in mode shift at SS; the core clock spread
+(94.0 ps at SS against 100), the port register spread in mode func, setup
+and hold pass there. What is open stands in `signoff/pending` with its
+figure.
 
 ## Targets and results
 
@@ -57,7 +62,13 @@ stage on, on the same tile views) up to its detailed route, and by those
 of commit bb81117 from its post-route ECO stage on (the same command); it
 was signed off on those scripts with its hold and slew rows out of
 `signoff/pending` (`signoff run signoff/mrt_top.toml --record -j 14`, 62
-minutes), and its flat timing ran on the same results.
+minutes), and its flat timing ran on the same results. Run "top 16" is
+run "top 14" up to its detailed route, and the scripts of commit edcc26e
+from its post-route ECO stage on (the same command, which redid only that
+stage, the final stage and the GDS); it was signed off on those scripts
+(`signoff run signoff/mrt_top.toml --record -j 12`), and its flat timing
+and the top's scan shift ran on the same results. Run "top 15" ran the ECO
+stage of commit edcc26e with its earlier settings (`runs/closure.rst`).
 Top figures from earlier runs name them. `runs/` has each
 run's record, and `runs/closure.rst` the closure work by violation class.
 
@@ -69,7 +80,7 @@ run's record, and `runs/closure.rst` the closure work by violation class.
 | Coverage | 90% lines and branches | met at both levels | tile 7 sign-off, top `--only coverage` in CI | met |
 | Mutants caught | 85% of 30, 70% of 20 | tile 100% and 90%, top 90% and 95% | `signoff --only mutants` | met, survivors listed |
 | Four-state reset simulation | no unknown control output | 44 tile and 391 top signals known | `make reset-x` | met |
-| Scan shift through every chain | every chain whole | 6 tile chains (tile 7, routed netlist), 53 top chains (top 10, routed netlist) | `make scan-shift-tile`, `scan-shift-top` | met |
+| Scan shift through every chain | every chain whole | 6 tile chains (tile 7, routed netlist), 53 top chains (top 16, routed netlist) | `make scan-shift-tile`, `scan-shift-top` | met |
 | Outline 6:1 | fixed at RTL freeze | tile 76.896 x 144.45 um (11,108 um2), die 945.918 x 157.68 um (149,152 um2) | tile 7 and top 10 sign-off | met |
 | Tile cells | about 26,000 (ceiling 52,000) | 50,668 routed | tile 7 | over the estimate |
 | Tile setup at SS, hold at FF | 0 | +14.5 ps, +7.9 ps | tile 7 sign-off | met |
@@ -77,37 +88,41 @@ run's record, and `runs/closure.rst` the closure work by violation class.
 | Tile electrical | Liberty | no pin over a limit (135 over slew in tile 6) | tile 7 sign-off | met |
 | Tile DRC, LVS, routing | clean | clean | tile 7 sign-off | met |
 | Tile power, static drop | 0.75% | 1.88 mW, 0.16% | tile 7 sign-off | met |
-| Tile port register spread | 25 ps (review R7) | 24.3 ps at SS (26.4 ps in tile 6); 21.7 ps inside the top on flat timing | tile 7 sign-off; flat timing of top 14 | met |
-| SLVT share | at most 25% | tile 17.55% (tile 7), top 9.1% (top 14, the flow's final report) | own report | met |
+| Tile port register spread | 25 ps (review R7) | 24.3 ps at SS (26.4 ps in tile 6); 21.7 ps inside the top on flat timing | tile 7 sign-off; flat timing of top 16 | met |
+| SLVT share | at most 25% | tile 17.55% (tile 7), top 9.5% (top 16, the flow's final report) | own report | met |
 | Window file | every flop on scan, box and slack reported | 1,138 flops, all on chains, 57.4 x 81.5 um, 577.4 ps at SS | tile 7, `runs/window_file.rst` | met |
-| Top clock tree | balanced to the tiles | lane groups 958.4 to 1,013.4 ps at SS after the tree's buffers are placed | top 14 clock tree, sign-off | met in sign-off; flat spread open (below) |
-| Top routing | no overflow, no violation | no overflow, 0 router violations after the detailed route and after the ECO route, sign-off routing check passes | top 14 sign-off | met |
-| Top setup in mode func | 0 | +28.2 ps at SS (-32.2 ps on 28 endpoints in top 13) | top 14 sign-off | met |
-| Top hold at FF | 0 | +8.6 ps (-1.1 ps on top 14 before its ECO) | top 14 sign-off | met |
-| Top electrical | Liberty | no pin over a limit (4 over slew on top 14 before its ECO) | top 14 sign-off | met |
-| Top clock slew, port skew | 60 ps at TT, 55.6 ps | 16 of 16 clock items pass (22.1 ps and 36.9 ps on top 10; top 14's figures not read out) | top 14 sign-off | met |
-| Top DRC, LVS | clean | pass (DRC on sign-off's windows; the SRAMs are black boxes) | top 14 sign-off | met |
-| Top static drop | 1.75% | 1.41% on VDD, 1.39% on VSS | top 14 sign-off | met |
-| Top placement, grid, power, parasitics, corners, equivalence, gate-level simulation | sign-off | pass, 98.6 mW | top 14 sign-off | met |
-| Flat timing (own script) | clock spread 100 ps, port spread 25 ps, SRAM window 20 ps, 0.1% unannotated | 108.2 ps at SS (80.4 at FF), top 34.9 ps and tile 21.7 ps, SRAM window 47.5 ps and lead -26.9 ps, 0.0%; setup +17.2 ps, hold +3.3 ps at FF | top 14 with tile 7 | open (12 of 60 figures fail; 27 on top 10) |
+| Top clock tree | balanced to the tiles | tile port register means 983.8 to 996.7 ps at SS on flat timing (970.6 to 997.2 on top 14); the ECO stage planned 993.2 to 997.9 | top 16 ECO stage and flat timing | met in sign-off; spread within 100 ps on flat timing |
+| Top routing | no overflow, no violation | no overflow, 0 router violations after the detailed route and after the ECO route, sign-off routing check passes | top 16 sign-off | met |
+| Top setup in mode func | 0 | +30.8 ps at SS (+28.2 on top 14, -32.2 ps on 28 endpoints in top 13) | top 16 sign-off | met |
+| Top hold at FF | 0 | +9.5 ps (+8.6 on top 14); +9.5 ps on the flow's extraction after the ECO | top 16 sign-off | met |
+| Top electrical | Liberty | no pin over a limit (4 over slew on top 14 before its ECO) | top 16 sign-off | met |
+| Top clock slew, port skew | 60 ps at TT, 55.6 ps | 16 of 16 clock items pass (22.1 ps and 36.9 ps on top 10; later runs' figures not read out) | top 16 sign-off | met |
+| Top DRC, LVS | clean | pass (DRC on sign-off's windows; the SRAMs are black boxes) | top 16 sign-off | met |
+| Top static drop | 1.75% | 1.42% on VDD, 1.39% on VSS | top 16 sign-off | met |
+| Top placement, grid, power, parasitics, corners, equivalence, gate-level simulation | sign-off | pass, 98.7 mW | top 16 sign-off | met |
+| Flat timing (own script) | clock spread 100 ps, port spread 25 ps, SRAM window 20 ps, 0.1% unannotated | clock spread 94.0 ps at SS (81.8 at FF); top port spread 18.8 ps in mode func, 30.4 ps in mode shift at SS; tile 21.7 ps; SRAM window 37.4 ps and lead -3.5 ps; 0.0%; setup +9.2 ps, hold +4.6 ps at FF | top 16 with tile 7 | open (9 of 60 figures fail; 12 on top 14, 15 on top 15) |
 
 ## Open items
 
-- Flat timing (own script, run "top 14" with tile 7): 12 of 60 figures
-  fail. The core clock spread is 108.2 ps at SS against 100: each tile
-  copy spans 81.1 ps and the lanes' means 26.6 ps (lane 7 earliest). The
-  top's port register spread is 34.9 ps at SS (41.3 ps in mode shift)
-  against 25, and the SRAM clock pins arrive up to 26.9 ps after a flop
-  that drives them, in a window of 47.5 ps against 20. Hold (+3.3 ps at
-  FF) and setup pass. Next: a balance that brings the tile pins within
-  19 ps of each other, and an SRAM aim that counts every driving flop,
-  the tile's among them (`runs/closure.rst`).
+- Flat timing (own script, run "top 16" with tile 7): 9 of 60 figures
+  fail. The SRAM clock pins arrive up to 3.5 ps after a flop that drives
+  them (lane 1's node SRAM), and within a window of up to 37.4 ps of their
+  drivers against 20 (lane 6's row SRAM, whose drivers spread over 33.6
+  ps); one SRAM of 16 meets both. The top's port register spread in mode
+  shift at SS is 30.4 ps against 25, worst a tile flop that is a port
+  register only through its scan path. The post-route clock balance moves
+  whole groups and is planned once on the extracted parasitics; the SRAM
+  figures need the drivers of each SRAM within 20 ps of each other, which
+  a group balance does not give, and a second measurement after the route
+  (`runs/closure.rst`, run "top 16"). Four attempts at these figures are
+  recorded (runs "top 6", "top 10", "top 14", "top 16").
 - The tile's timing views leave out its on-chip variation derate
   (`write_timing_model` does not apply `set_timing_derate`): the fast view
   holds `res_data[29]` for 100.4 ps where the tile's own derated timing
   needs 111.2 ps. Sign-off reads the views as written; the flow covers the
-  gap with its own 12 ps at the tiles' clock pins, and flat timing passes
-  hold at FF by 3.3 ps.
+  gap with its own 12 ps at the tiles' clock pins and the ECO stage's 8 ps
+  hold margin, and flat timing passes hold at FF by 4.6 ps on run "top 16"
+  (it read -2.8 ps on run "top 15", with a 5 ps margin).
 - The top's ECO route stops with DRT-1231 on one pin of an untouched net
   unless that net's wires are removed first; the pin is listed in
   `flow/mrt_top/eco_pins.txt`. A different placement may stop on another
@@ -115,9 +130,16 @@ run's record, and `runs/closure.rst` the closure work by violation class.
   in its 4-hour limit).
 - Issue 11 ends with one `make signoff` from a clean checkout giving
   SIGNOFF PASS at both levels; it has not been run (the levels were signed
-  off in separate runs). Release 1.0 (the hand-off views from that run)
-  waits for it. `make views` ran on runs "tile 7" and "top 10"; its
-  excerpts in `runs/` are from those runs, not from run "top 14".
+  off in separate runs). Its critical path is about six hours on this
+  machine (the tile to GDS about two, the top to GDS with its ECO about
+  three, the top's sign-off one), longer than a working session, so it
+  has not been started. `make signoff` now runs the tile's sign-off and
+  the checks that need only the tile beside the top's build. The tile's
+  stages also no longer match their hashes: checks.tcl gained a procedure
+  for the top after run "tile 7", so the next `make` reruns the tile (the
+  procedure does nothing there). Release 1.0 waits for that run.
+- `make views` ran on runs "tile 7" and "top 14"; its excerpts in `runs/`
+  are from those runs, not from run "top 16".
 
 ## Documents
 
@@ -163,13 +185,13 @@ Other targets:
 | `make tile-synth` ... `tile-place`, `tile-stitch`, `tile-cts`, `tile-grt`, `tile-route`, `tile-final`, `tile-gds`, `tile-abstract` | the tile's flow stages |
 | `make top-synth` ... `top-gds` | the top's flow stages |
 | `make layout` | both levels to GDS |
-| `make signoff` | both levels to GDS, sign-off of each, then the own checks below (hours) |
+| `make signoff` | both levels to GDS, sign-off of each, then the own checks below (hours); its steps run `SIGNOFF_PARALLEL` (3) at a time, each sign-off with `SIGNOFF_JOBS` (8) jobs, and `SIGNOFF_BUILD=0` runs them on the results as they stand |
 | `make reset-x`, `reset-x-test` | four-state reset simulation of both levels, and its bad-input test |
 | `make scan-shift-tile`, `scan-shift-top`, `scan-shift-test` | scan shift through every chain of a stitched netlist |
 | `make reports`, `reports-test` | SLVT share, utilization and channels, window file report |
 | `make sim-scan-en-test` | the bench's check that `scan_en` stays low, on a run that raises it |
 | `make mutants-replay` | the sign-off survivors replayed on copies of the RTL, with the clock gate checker and reset-x |
-| `make top-eco` | the top's post-route ECO stage (`5_3_eco`, which final reads): hold at FF, slew and capacitance on parasitics extracted from the routed database, then an ECO route |
+| `make top-eco` | the top's post-route ECO stage (`5_3_eco`, which final reads): on parasitics extracted from the routed database, the clock balanced again, then hold at FF, slew and capacitance, then an ECO route; its settings are in `flow/mrt_top/eco.tcl` |
 | `make flat-timing`, `flat-timing-test` | flat timing and clock skew across the hierarchy in sta |
 | `make views`, `views-test`, `views-excerpts` | the hand-off views of both levels from the routed databases and sign-off results, the check that every view is there and not empty (and its bad-input test), and the timing excerpts in `runs/` |
 
