@@ -138,8 +138,10 @@ run's record, and `runs/closure.rst` the closure work by violation class.
   stages also no longer match their hashes: checks.tcl gained a procedure
   for the top after run "tile 7", so the next `make` reruns the tile (the
   procedure does nothing there). Release 1.0 waits for that run.
-- `make views` ran on runs "tile 7" and "top 14"; its excerpts in `runs/`
-  are from those runs, not from run "top 16".
+- `make views` ran on runs "tile 7" and "top 16" (30 files; the top's
+  timing reports give setup +30.8 ps at SS and hold +9.5 ps at FF, as
+  sign-off did), and its excerpts in `runs/` are from those runs. They
+  are not yet the release's views, which wait for the run above.
 
 ## Documents
 
