@@ -32,6 +32,8 @@ model-test:
 signoff-quick:
 	signoff run signoff/mrt_tile.toml --only lock,design,bench --out $(BUILD)/signoff/quick_tile
 	signoff run signoff/mrt_top.toml --only lock,design,bench --out $(BUILD)/signoff/quick_top
+	$(MAKE) --no-print-directory eco-tree
+	signoff run signoff/mrt_top_ahb_crossing.toml --only lock,design,bench --out $(BUILD)/signoff/quick_top_eco
 
 # Every level from RTL to GDS, the sign-off of each, then the project's own
 # checks on the routed results. A failing step does not stop the later ones,
@@ -58,7 +60,7 @@ SIGNOFF_STEPS := $(SIGNOFF_LEVEL_STEPS) $(SIGNOFF_OWN_STEPS)
 SIGNOFF_BUILD ?= 1
 ifneq ($(SIGNOFF_BUILD),0)
 signoff-level-mrt_tile: tile-gds tile-abstract
-signoff-level-mrt_top: layout
+signoff-level-mrt_top: layout $(if $(MRT_TOP_ECO),eco-tree top-frozen-floorplan)
 signoff-own-scan-shift-tile: tile-gds
 signoff-own-scan-shift-top: layout
 signoff-own-reports: layout
@@ -67,9 +69,13 @@ signoff-own-flat-timing: signoff-level-mrt_tile signoff-level-mrt_top
 
 .PHONY: $(SIGNOFF_STEPS) signoff-steps
 
+# The top is signed off with its ECO's configuration, when it has an ECO.
+SIGNOFF_CONFIG_mrt_tile = mrt_tile
+SIGNOFF_CONFIG_mrt_top = mrt_top$(if $(MRT_TOP_ECO),_$(MRT_TOP_ECO))
+
 $(SIGNOFF_LEVEL_STEPS): signoff-level-%:
 	@mkdir -p $(BUILD)/signoff
-	@signoff run signoff/$*.toml -j $(SIGNOFF_JOBS_$*) --out $(BUILD)/signoff/$* > $(BUILD)/signoff/$*.log 2>&1; \
+	@signoff run signoff/$(SIGNOFF_CONFIG_$*).toml -j $(SIGNOFF_JOBS_$*) --out $(BUILD)/signoff/$* > $(BUILD)/signoff/$*.log 2>&1; \
 	  tail -1 $(BUILD)/signoff/$*.log; \
 	  grep -q '^SIGNOFF PASS' $(BUILD)/signoff/$*.log || echo $* >> $(BUILD)/signoff/failed
 

@@ -24,7 +24,7 @@ FLAT_SCRIPTS = $(MRT_ROOT)/flow/flat
 FLAT_INPUTS  = FLAT_TOP_NETLIST=$(abspath $(TOP_NETLIST)) FLAT_TILE_NETLIST=$(abspath $(TILE_NETLIST)) \
                FLAT_TOP_SPEF_slow=$(abspath $(TOP_SPEF_slow)) FLAT_TOP_SPEF_fast=$(abspath $(TOP_SPEF_fast)) \
                FLAT_TILE_SPEF_slow=$(abspath $(TILE_SPEF_slow)) FLAT_TILE_SPEF_fast=$(abspath $(TILE_SPEF_fast)) \
-               FLAT_SDC=$(MRT_ROOT)/constraints/mrt_top.sdc
+               FLAT_SDC=$(or $(TOP_SDC),$(MRT_ROOT)/constraints/mrt_top.sdc)
 FLAT_RUN     = tclsh $(FLAT_SCRIPTS)/run.tcl
 
 .PHONY: $(FLAT_TARGETS)

@@ -23,8 +23,9 @@ MRT_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* ICGx2* ICGx3* ICGx4* ICGx5
 
 # Run ORFS for one level: $(call mrt_orfs,LEVEL,TARGETS)
 mrt_orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=$(MRT_FLOW_DIR)/$(1)/config.mk WORK_HOME=$(MRT_BUILD)/$(1)/orfs \
-  MRT_ROOT=$(MRT_ROOT) MRT_BUILD=$(MRT_BUILD) MRT_RTL_DIR=$(MRT_RTL_DIR) DONT_USE_CELLS='$(MRT_DONT_USE)' $(2)
+  DESIGN_CONFIG=$(MRT_FLOW_DIR)/$(1)/config.mk WORK_HOME=$(MRT_DIR_$(1))/orfs \
+  MRT_ROOT=$(MRT_ROOT) MRT_BUILD=$(MRT_BUILD) MRT_RTL_DIR=$(MRT_RTL_DIR_$(1)) MRT_SDC_FILE=$(MRT_SDC_$(1)) \
+  DONT_USE_CELLS='$(MRT_DONT_USE)' $(2)
 
 # Input hashes. A stage reruns when the content of its inputs changes,
 # never on a date alone: the hash file is rewritten only when it differs.
@@ -43,8 +44,23 @@ MRT_SYNTH_VARS = ^set env\((DESIGN_NAME|VERILOG_[A-Z_]*|SYNTH_[A-Z_]*|ABC_[A-Z_]
 MRT_RTL_DIR   ?= $(MRT_ROOT)/rtl
 MRT_RTL_FILES  = $(sort $(wildcard $(MRT_RTL_DIR)/*.sv))
 
+# The top's ECO, whose patch changes the top's RTL, bench and constraints
+# in a copy of the frozen sources. The frozen top is built with MRT_TOP_ECO
+# empty. The tile is the same in both.
+MRT_TOP_ECO  ?= ahb_crossing
+MRT_ECO_TREE  = $(MRT_BUILD)/eco/$(MRT_TOP_ECO)
+
+.PHONY: eco-tree
+eco-tree:
+ifneq ($(MRT_TOP_ECO),)
+	cd $(MRT_ROOT) && eco/apply.sh $(MRT_TOP_ECO) $(patsubst $(MRT_ROOT)/%,%,$(MRT_ECO_TREE))
+endif
+
 # ---------------------------------------------------------------- tile
 TILE_DIR    = $(MRT_BUILD)/mrt_tile
+MRT_DIR_mrt_tile     = $(TILE_DIR)
+MRT_RTL_DIR_mrt_tile = $(MRT_RTL_DIR)
+MRT_SDC_mrt_tile     = $(TILE_SDC)
 TILE_CONFIG = $(MRT_FLOW_DIR)/mrt_tile/config.mk
 TILE_SDC    = $(MRT_ROOT)/constraints/mrt_tile.sdc
 TILE_ORFS   = $(TILE_DIR)/orfs/results/asap7/mrt_tile/base
@@ -172,7 +188,13 @@ $(TILE_VIEWS) &: $(TILE_DIR)/7_abstract.hash
 # ---------------------------------------------------------------- top
 TOP_DIR    = $(MRT_BUILD)/mrt_top
 TOP_CONFIG = $(MRT_FLOW_DIR)/mrt_top/config.mk
-TOP_SDC    = $(MRT_ROOT)/constraints/mrt_top.sdc
+TOP_SOURCES = $(if $(MRT_TOP_ECO),$(MRT_ECO_TREE),$(MRT_ROOT))
+TOP_RTL_DIR = $(TOP_SOURCES)/rtl
+TOP_RTL_FILES = $(patsubst $(MRT_RTL_DIR)/%,$(TOP_RTL_DIR)/%,$(MRT_RTL_FILES))
+TOP_SDC    = $(TOP_SOURCES)/constraints/mrt_top.sdc
+MRT_DIR_mrt_top     = $(TOP_DIR)
+MRT_RTL_DIR_mrt_top = $(TOP_RTL_DIR)
+MRT_SDC_mrt_top     = $(TOP_SDC)
 TOP_ORFS   = $(TOP_DIR)/orfs/results/asap7/mrt_top/base
 TOP_VARS   = $(TOP_DIR)/orfs/objects/asap7/mrt_top/base/vars.tcl
 TOP_STAGE_FILES = $(MRT_SCRIPTS)/load.tcl $(MRT_SCRIPTS)/checks.tcl $(TOP_SDC) $(TOP_CONFIG) $(TOP_VARS)
@@ -187,8 +209,8 @@ top-pdn: $(TOP_DIR)/2_3_pdn.odb
 top-global-place: $(TOP_DIR)/3_1_global_place.odb
 top-place: $(TOP_DIR)/3_place.odb
 
-$(TOP_DIR)/0_vars.hash: FORCE
-	$(call mrt_hash,$@,$(TOP_CONFIG),$(MRT_DONT_USE) $(MRT_RTL_DIR) $(MRT_BUILD))
+$(TOP_DIR)/0_vars.hash: eco-tree FORCE
+	$(call mrt_hash,$@,$(TOP_CONFIG),$(MRT_DONT_USE) $(TOP_RTL_DIR) $(TOP_SDC) $(MRT_BUILD))
 
 $(TOP_VARS): $(TOP_DIR)/0_vars.hash
 	rm -f $(TOP_VARS)
@@ -196,7 +218,7 @@ $(TOP_VARS): $(TOP_DIR)/0_vars.hash
 
 $(TOP_DIR)/1_synth.hash: $(TOP_VARS) FORCE
 	@grep -E '$(MRT_SYNTH_VARS)' $(TOP_VARS) > $(TOP_DIR)/1_synth.vars
-	$(call mrt_hash,$@,$(MRT_RTL_FILES) $(TOP_DIR)/1_synth.vars,)
+	$(call mrt_hash,$@,$(TOP_RTL_FILES) $(TOP_DIR)/1_synth.vars,)
 
 $(TOP_DIR)/1_synth.v: $(TOP_DIR)/1_synth.hash
 	$(call mrt_orfs,mrt_top,do-yosys-canonicalize do-yosys)
@@ -285,6 +307,13 @@ $(TOP_DIR)/6_final.gds: $(if $(TOP_TILE_PREREQ),$(TILE_DIR)/6_final.gds)
 # Every level to GDS
 .PHONY: layout
 layout: tile-gds tile-abstract top-gds
+
+# The frozen top's floorplan, from which the ECO's sign-off checks that the
+# ports, pins and outline stayed. It takes the tile's views as they stand.
+.PHONY: top-frozen-floorplan
+top-frozen-floorplan: tile-abstract
+	$(MAKE) --no-print-directory -C $(MRT_ROOT) top-floorplan MRT_TOP_ECO= TOP_DIR=$(MRT_BUILD)/mrt_top_frozen \
+	  TOP_TILE_PREREQ=
 
 # ---------------------------------------------------------------- checks
 MRT_CHECK = timeout 600 openroad -exit -no_init -no_splash -threads 2 $(MRT_FLOW_DIR)/check_floorplan.tcl

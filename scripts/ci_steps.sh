@@ -10,9 +10,9 @@ lane_flow() {
   step floorplan-targets make tile-check-floorplan
   step floorplan-check-fails make check-floorplan-test
 
-  # the top's synthesis and its early checks
+  # the top's synthesis, with its ECO, and its early checks
   step top-synth make top-synth
-  step top-early signoff run signoff/mrt_top.toml --early build/mrt_top/1_synth.v --out build/signoff/ci_top_early
+  step top-early signoff run signoff/mrt_top_ahb_crossing.toml --early build/mrt_top/1_synth.v --out build/signoff/ci_top_early
 }
 
 lane_checks() {
@@ -32,6 +32,8 @@ lane_checks() {
   # sign-off: sources, testbench and, from RTL freeze on, coverage
   step signoff-tile-bench signoff run signoff/mrt_tile.toml --only lock,design,bench,coverage --out build/signoff/ci_tile_bench
   step signoff-top-bench signoff run signoff/mrt_top.toml --only lock,design,bench,coverage --out build/signoff/ci_top_bench
+  step eco-tree make eco-tree
+  step signoff-top-eco-bench signoff run signoff/mrt_top_ahb_crossing.toml --only lock,design,bench,coverage --out build/signoff/ci_top_eco_bench
 
   # the bench's check that scan_en stays low in functional runs, seen to fail
   step sim-scan-en-test make sim-scan-en-test
@@ -40,5 +42,6 @@ lane_checks() {
 lane_mutants() {
   # mutants at both levels
   step signoff-tile-mutants signoff run signoff/mrt_tile.toml --only mutants -j 6 --out build/signoff/ci_tile_mutants
-  step signoff-top-mutants signoff run signoff/mrt_top.toml --only mutants -j 6 --out build/signoff/ci_top_mutants
+  # the top's with its ECO, whose RTL is the one laid out
+  step signoff-top-mutants signoff run signoff/mrt_top_ahb_crossing.toml --only mutants -j 6 --out build/signoff/ci_top_mutants
 }

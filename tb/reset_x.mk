@@ -39,11 +39,13 @@ $(RESET_X_MODELS)/fakeram_%.v: $(RESET_X_KIT_RAMS)/fakeram_%.v tb/reset_x.mk
 	grep -q 'mem\[addr_in\] <= wd_in;' $@
 	test $$(grep -c 'reset_x_probe' $@) -eq 2
 
-reset-x: $(RESET_X_MODEL_FILES)
+# The top's ECO is checked too, on its copy of the RTL.
+reset-x: $(RESET_X_MODEL_FILES) $(if $(MRT_TOP_ECO),eco-tree)
 	@start=$$(date +%s); status=0; \
 	for level in $(RESET_X_LEVELS); do \
 	  bash tb/reset_x/reset_x.sh $$level rtl $(RESET_X_DIR)/rtl $(RESET_X_MODELS) || status=1; \
 	done; \
+	$(if $(MRT_TOP_ECO),bash tb/reset_x/reset_x.sh mrt_top $(MRT_ECO_TREE)/rtl $(RESET_X_DIR)/eco $(RESET_X_MODELS) || status=1;) \
 	echo "reset-x took $$(( $$(date +%s) - start )) s"; \
 	exit $$status
 

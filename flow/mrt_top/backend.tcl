@@ -65,11 +65,12 @@ set ::env(MRT_SIGNAL_LAYERS) M2-M7
 # The first detailed route is a measuring route: the ECO stage extracts it
 # for its clock balance and hold repair, then routes every net again from
 # the guides (MRT_ECO_REROUTE_ALL in flow/mrt_top/eco.tcl). The router
-# counts its passes from 0 and stops after pass MRT_ROUTE_END_ITER: with 1
-# it ran passes 0 and 1 in the run of commit c72eb5d (6,961 and then 639
-# violations, 66 minutes at 12 threads), and the ECO stage's measurement
-# on it came within 0.2 ps of run "top 16"'s on the full route.
-set ::env(MRT_ROUTE_END_ITER) 1
+# counts its passes from 0 and stops after pass MRT_ROUTE_END_ITER. With 1,
+# run "top 17" ran passes 0 and 1 (6,961 and then 639 violations, about 33
+# minutes each at 12 threads), and the ECO stage's measurement on it came
+# within 0.2 ps of run "top 16"'s on the full route. Pass 0 alone lays
+# every net too, and saves the second pass.
+set ::env(MRT_ROUTE_END_ITER) 0
 set ::env(MRT_CLOCK_LAYERS) M4-M7
 set ::env(MRT_LAYER_ADJUSTMENT) {M2 0.45 M3 0.3 M4 0.2 M5 0.2 M6 0.2 M7 0.2}
 set ::env(MRT_FILL_CELLS) {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}

@@ -8,7 +8,8 @@ export PLATFORM        = asap7
 MRT_RTL_DIR ?= $(MRT_ROOT)/rtl
 export VERILOG_FILES = $(MRT_RTL_DIR)/mrt_pkg.sv \
                        $(filter-out $(MRT_RTL_DIR)/mrt_pkg.sv,$(sort $(wildcard $(MRT_RTL_DIR)/*.sv)))
-export SDC_FILE = $(MRT_ROOT)/constraints/mrt_top.sdc
+MRT_SDC_FILE ?= $(MRT_ROOT)/constraints/mrt_top.sdc
+export SDC_FILE = $(MRT_SDC_FILE)
 export SYNTH_HDL_FRONTEND = slang
 export SYNTH_BLACKBOXES   = mrt_tile
 

@@ -7,12 +7,10 @@
 set ::env(MRT_ECO_CLOCK) 1
 
 # Every net is routed again from its guides: the level's first route stops
-# after its passes 0 and 1 (MRT_ROUTE_END_ITER in flow/mrt_top/backend.tcl),
-# and a route around the old wires took 92 minutes in run "top 16" against
-# 57 for the full first route of run "top 14" (77.5 from the guides in the
-# run of commit c72eb5d). The hold repair is then judged on wires that the
-# route replaces: in that run hold came out at +0.8 ps on the flow's
-# extraction against the 8 ps margin (runs/closure.rst).
+# early (MRT_ROUTE_END_ITER in flow/mrt_top/backend.tcl), and a route around
+# the old wires took 92 minutes in run "top 16" against 57 for the full
+# first route of run "top 14" (77.5 from the guides in run "top 17"). The
+# hold repair is then judged on wires that the route replaces.
 set ::env(MRT_ECO_REROUTE_ALL) 1
 
 # The tile's port registers, as the flat timing of run "top 14" measured
@@ -40,11 +38,11 @@ set ::env(MRT_ECO_PORT_REGISTERS) {{^g_lane\\\[\d\\\]\.u_port_reset_sync/} {^u_c
 set ::env(MRT_ECO_REHANG_UM) 40
 
 # Hold margin of the repair, and endpoints that the repair leaves under it
-# get a BUFx2 each, up to three rounds. In run "top 15" the repair (to 5 ps,
-# the level's back-end setting) left the input port res_valid[7] to lane
-# 7's tile at -11.7 ps (RSZ-0064); one buffer, then added only below 0 ps,
-# brought it to +1.5 ps on the flow's extraction, and the flat timing read
-# -2.8 ps at FF inside the tile, 4.3 ps less. The margin here covers that
-# gap with a few ps to spare.
-set ::env(MRT_ECO_HOLD_MARGIN_PS) 8
-set ::env(MRT_ECO_MEND_MARGIN_PS) 8
+# get a BUFx2 each, up to three rounds. In run "top 15" the repair left the
+# input port res_valid[7] to lane 7's tile at -11.7 ps (RSZ-0064), and the
+# flat timing of the tile's inside read 4.3 ps less than the top's own.
+# In run "top 17" the route that replaced every wire took that endpoint
+# from the margin of 8 ps to +0.8 ps, and the flat timing read -3.3 ps.
+# The margin covers both steps, 8.7 ps and 4.3 ps, with a few ps to spare.
+set ::env(MRT_ECO_HOLD_MARGIN_PS) 16
+set ::env(MRT_ECO_MEND_MARGIN_PS) 16

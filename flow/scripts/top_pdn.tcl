@@ -12,8 +12,8 @@ define_pdn_grid -name top -voltage_domains CORE -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 # M5 at 2.7 um, half the earlier pitch. The channels between the tiles and the SRAMs
-# are 5 um wide, so at a pitch of 5.4 each held one strap pair, which could
-# fall at the far side: in run "top 10" the lanes' clock root buffers
+# are 6 um wide, so at a pitch of 5.4 a channel held one strap pair or two,
+# and a pair could fall at its far side: in run "top 10" the lanes' clock root buffers
 # beside the tile clock pins sat up to 3.1 um along the rails from the
 # nearest strap and dropped 1.80% (VDD) and 1.77% (VSS), against about 1.2%
 # a row away. At 2.7 no cell in a channel is more than 1.4 um from one.
