@@ -94,5 +94,42 @@ signoff:
 	@if test -s $(BUILD)/signoff/failed; then echo "make signoff: failed: $$(sort -u $(BUILD)/signoff/failed | tr '\n' ' ')"; exit 1; fi
 	@echo "make signoff: every level and own check passed"
 
+# Response timing of the AHB crossing on the top's ECO RTL, by the
+# measuring bench that the ECO adds (Interface, "Response timing")
+AHB_TIMING_DIR := $(BUILD)/ahb_timing
+AHB_TIMING_TREE = $(patsubst $(MRT_ROOT)/%,%,$(MRT_ECO_TREE))
+
+.PHONY: ahb-timing
+ahb-timing: eco-tree $(SIM_ICG_MODEL) $(SIM_RAM_MODELS)
+	@test -n "$(MRT_TOP_ECO)" || { echo "ahb-timing: the bench comes with the top's ECO"; exit 1; }
+	mkdir -p $(AHB_TIMING_DIR)
+	timeout 1200 verilator $(SIM_VERILATOR_FLAGS) --top-module ahb_timing_tb --Mdir $(AHB_TIMING_DIR)/obj \
+	  -o ahb_timing_tb $(AHB_TIMING_TREE)/rtl/mrt_pkg.sv \
+	  $(filter-out %/mrt_pkg.sv,$(patsubst rtl/%,$(AHB_TIMING_TREE)/rtl/%,$(RTL_FILES))) \
+	  $(SIM_ICG_MODEL) $(SIM_RAM_MODELS) $(AHB_TIMING_TREE)/tb/ahb_timing_tb.sv > $(AHB_TIMING_DIR)/build.log 2>&1 \
+	  || (grep -m 5 '%Error' $(AHB_TIMING_DIR)/build.log; exit 1)
+	timeout 300 $(AHB_TIMING_DIR)/obj/ahb_timing_tb +verilator+seed+1 > $(AHB_TIMING_DIR)/run.log 2>&1
+	@grep -q '^MEASURE DONE' $(AHB_TIMING_DIR)/run.log || { echo "ahb-timing: the bench did not finish"; exit 1; }
+	@grep '^FIGURE' $(AHB_TIMING_DIR)/run.log
+
+# The ECO's run ahb_core_reset must fail on the frozen RTL, whose crossing
+# it was written against.
+AHB_RESET_TEST_DIR := $(BUILD)/ahb_core_reset_test
+
+.PHONY: ahb-core-reset-test
+ahb-core-reset-test: eco-tree $(SIM_ICG_MODEL) $(SIM_RAM_MODELS)
+	@test -n "$(MRT_TOP_ECO)" || { echo "ahb-core-reset-test: the run comes with the top's ECO"; exit 1; }
+	mkdir -p $(AHB_RESET_TEST_DIR)
+	timeout 1200 verilator $(SIM_VERILATOR_FLAGS) --top-module mrt_tb --Mdir $(AHB_RESET_TEST_DIR)/obj -o mrt_tb \
+	  $(RTL_FILES) $(SIM_ICG_MODEL) $(SIM_RAM_MODELS) $(AHB_TIMING_TREE)/tb/mrt_tb.sv \
+	  > $(AHB_RESET_TEST_DIR)/build.log 2>&1 || (grep -m 5 '%Error' $(AHB_RESET_TEST_DIR)/build.log; exit 1)
+	timeout $(SIM_TIMEOUT) $(AHB_RESET_TEST_DIR)/obj/mrt_tb +verilator+seed+1 +test=ahb_core_reset \
+	  +period_ns=$(SIM_PERIOD_NS) > $(AHB_RESET_TEST_DIR)/run.log 2>&1 || true
+	@if grep -q 'BENCH FAIL' $(AHB_RESET_TEST_DIR)/run.log && ! grep -q '^BENCH PASS' $(AHB_RESET_TEST_DIR)/run.log; then \
+	  echo "ahb-core-reset-test pass: the frozen RTL fails the run, $$(grep -c '^ERROR' $(AHB_RESET_TEST_DIR)/run.log) misses printed"; \
+	else \
+	  echo "ahb-core-reset-test FAIL: the frozen RTL passed the run ahb_core_reset"; exit 1; \
+	fi
+
 ci:
 	bash scripts/ci_checks.sh

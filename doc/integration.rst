@@ -352,7 +352,7 @@ Resets
    * - ``core_rst_n``
      - asynchronous
      - through the block's two-stage synchronizers
-     - low across at least one rising edge of ``core_clk``
+     - low across at least two rising edges of ``core_clk``
      - none to a clock
    * - ``fab_rst_n``
      - synchronous to ``fab_clk``
@@ -365,8 +365,9 @@ synchronizer of the SoC's own. It asserts the core reset synchronizer
 (``mrt_reset_sync``) at once and is released through its two stages, and
 each lane closes its ports through its own copy of the synchronizer beside
 them. Inside the block its paths are bounded to one core period. A shorter
-pulse than the table gives closes the ports but is not seen by the core
-registers. Every flop but those of the synchronizers resets synchronously,
+pulse than the table gives closes the ports, but the core registers may
+see it one edge late or not at all, so a lane's ports can then be open for
+a cycle while the core domain is in reset. Every flop but those of the synchronizers resets synchronously,
 so ``core_clk`` must run during and after the reset. The core domain leaves
 reset on the fourth ``core_clk`` edge after ``core_rst_n`` rises, and a
 lane's ports open no earlier than the fifth. With ``scan_mode`` high the
@@ -378,7 +379,7 @@ flops use it as a timed synchronous reset. It also forces
 ``ahb_hreadyout`` high through logic that ends at that port, which is why
 it must arrive within 500 ps of the edge. After release the slave waits
 32 ``fab_clk`` cycles before its first core-side access, so the first
-transfer takes at least 33 cycles.
+transfer takes 38 to 39 cycles.
 
 Either reset may be asserted alone. The interface specification, section
 "Resets at the ports", gives what each does at the ports, including the

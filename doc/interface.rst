@@ -26,7 +26,9 @@ Clocks and resets
        input driven by a top register, and the tile registers it at its pin.
    * - ``fab_clk``
      - top
-     - 400 MHz (2.5 ns), asynchronous to ``core_clk``. Serves the AHB slave only.
+     - 400 MHz (2.5 ns), asynchronous to ``core_clk``. Serves the AHB slave
+       only. ``fab_clk`` may stop between AHB transfers. ``ahb_irq`` then
+       keeps its level until the clock runs again.
    * - ``fab_rst_n``
      - top
      - Active low, asserted and released synchronously to ``fab_clk`` by the
@@ -111,7 +113,9 @@ lane are ``[8*i+7:8*i]`` for ``ctx_data``, ``[32*i+31:32*i]`` for
      - out
      - 1
      - west
-     - Level interrupt, ``fab_clk``: OR over the tiles of the enabled status bits.
+     - Level interrupt, ``fab_clk``: OR over the tiles of the enabled status
+       bits. It follows a change of those bits within two ``core_clk`` cycles
+       and four ``fab_clk`` cycles.
    * - ``scan_en``
      - in
      - 1
@@ -170,12 +174,12 @@ release, and an orphan residual from before the reset is dropped with
 ``PROTOCOL_ERROR``. The core domain leaves reset four ``core_clk`` edges
 after ``core_rst_n`` rises (two synchronizer stages and two plain
 register stages), and a tile one edge later. This holds for a reset that
-is low on a single ``core_clk`` edge and for every reset in a run, so a
+is low across two ``core_clk`` edges and for every reset in a run, so a
 lane's ports open no earlier than the fifth edge after ``core_rst_n``
-rises. ``core_rst_n`` must stay low across at least one rising edge of
-``core_clk``. A shorter pulse closes the ports but is not seen by the core
-domain's registers, and a lane's ``res_ready`` can then rise for one cycle
-while the core domain enters reset.
+rises. ``core_rst_n`` must stay low across at least two rising edges of
+``core_clk``. A shorter pulse closes the ports, but the core domain's
+registers may see it one edge late or not at all, so a lane's ports can
+then be open for a cycle while the core domain is in reset.
 
 ``fab_rst_n`` resets the AHB slave. It must arrive within 500 ps after the
 rising edge of ``fab_clk``, because it also forces ``ahb_hreadyout`` high
@@ -186,7 +190,12 @@ IDLE until release. A transfer whose address phase is sampled on the first
 edge after release is served normally.
 
 While the core domain is in reset, every AHB access to the engine, pending
-or new, ends with ERROR. An access that is pending when ``fab_rst_n``
+or new, ends with ERROR. An access that ends with ERROR is not done after
+the reset. One that was pending when ``core_rst_n`` fell may have been done
+before it, which the reset undoes, except that a node write stands. An
+access that the core side answered before its reset can still end OKAY
+during it. It was done before the reset, and a read returns the word read
+then. An access that is pending when ``fab_rst_n``
 asserts is abandoned by the slave. Its core-side part still completes, and
 the slave starts no new core-side access until that one has ended, so an
 abandoned write is done exactly once or not at all and never lands on
@@ -407,7 +416,8 @@ AHB register map
 Only word transfers (``ahb_hsize`` = 2) to word-aligned addresses are
 served. Address bits 15:13 select the tile. Any other size, an unmapped
 address, or an access that the table refuses ends with a two-cycle ERROR
-response. Reads of reserved bits return zero.
+response. Reads of reserved bits return zero. Writes to reserved bits are
+ignored.
 
 .. list-table::
    :header-rows: 1
@@ -507,9 +517,12 @@ Response timing
 Every transfer to the engine is held with ``ahb_hreadyout`` low until the
 core side answers, because the access crosses into the core domain and
 rides the configuration bus east. Transfers are served one at a time, in
-order, and the return to zero of the handshake spaces back-to-back
-transfers about 10 to 12 ``fab_clk`` cycles apart. The data-phase lengths
-below were measured in the top's smoke test.
+order. The table gives the data-phase length of each kind of transfer as
+the shortest and longest over the phases of the two clocks, at 900 and
+400 MHz. A length counts the ``fab_clk`` edges from the address phase up to
+the one at which ``ahb_hreadyout`` is high (the wait states plus one). The
+lengths were measured with the crossing quiet beforehand (``make
+ahb-timing``, ``runs/ahb_timing.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -517,30 +530,38 @@ below were measured in the top's smoke test.
    * - Transfer
      - ``fab_clk`` cycles
    * - Register write, tile 0
-     - 9
+     - 7 to 8
    * - Register read, tile 0
-     - 8
+     - 7 to 8
    * - Node read, tile 3
-     - 10
+     - 8 to 9
    * - Register read, tile 7
-     - 11
-   * - ERROR from a busy tile
-     - 8
+     - 10
+   * - ERROR from a busy tile (tile 0 to tile 7)
+     - 8 to 11
    * - ERROR for a bad size or address
      - 2
+   * - Back-to-back transfers, address phase to address phase, tile 0
+     - 8 to 10
+   * - Back-to-back reads, tile 7
+     - 11 to 12
 
 A busy tile refuses at its slice, so its ERROR still takes the round trip.
 ERROR always takes the two cycles that AMBA requires, with
 ``ahb_hreadyout`` low in the first.
 
-The first transfer after a fabric reset takes at least 33 cycles, since the
-slave waits 32 cycles before its first request. The fabric side sees the
-core domain in reset for seven ``core_clk`` edges beyond the core reset and
-two ``fab_clk`` edges of synchronizer, so a transfer in about the first 16
-ns after the core domain leaves reset still ends with ERROR and must be
-retried. ``ahb_irq`` stays low for the same 32 cycles after a fabric reset,
-because its synchronizer has no reset and may still hold a value from
-before the core reset.
+The first transfer after a fabric reset takes 38 to 39 cycles, since the
+slave waits 32 cycles before its first request. ``ahb_irq`` is low from the
+first ``fab_clk`` edge at which ``fab_rst_n`` is low until 32 cycles after
+release, because its synchronizer has no reset and may still hold a value
+from before the core reset.
+
+The fabric side sees the core domain in reset until 15 ``core_clk`` edges
+after the core domain leaves reset, and two ``fab_clk`` edges of
+synchronizer later. With ``core_rst_n`` low across two edges, a transfer
+whose address phase comes up to 21 to 25 ns after ``core_rst_n`` rises
+still ends with ERROR and must be retried, and every transfer from 27.2 ns
+on is served.
 
 Simultaneous events
 ~~~~~~~~~~~~~~~~~~~

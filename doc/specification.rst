@@ -34,7 +34,11 @@ Levels, clocks and modes
    * - ``fab_clk``
      - 2.5 ns, asynchronous to ``core_clk``, setup uncertainty 75 ps, top only.
    * - mode ``func``
-     - Functional. ``scan_en`` and ``scan_mode`` are low.
+     - Functional. ``scan_en`` and ``scan_mode`` are low. Runs at the rated
+       frequencies only, 900 MHz on ``core_clk`` and 400 MHz on
+       ``fab_clk``, because the crossing's waits (32 ``fab_clk`` cycles
+       after a fabric reset, 15 ``core_clk`` edges of held reset state) are
+       sized and measured for that pair.
    * - mode ``shift``
      - Scan shift. Every clock at 10 ns, ``scan_en`` high.
 
@@ -50,8 +54,9 @@ streams one column word for each column out of the row SRAM. The word of
 column ``c`` holds the samples ``(c, y-1)`` and ``(c, y-2)`` and the five
 weighted-predictor errors of ``(c, y-1)``. As the row advances, the tile
 writes each column's new word back, and the feeder stores it in place for
-the next row. The group ends when its last sample has been accepted on the
-sample lane. ``DONE`` is then set in the tile's status.
+the next row. The group ends when its last sample has been accepted, the
+feeder has delivered every word and every write-back has drained. ``DONE``
+is set on the edge at which ``BUSY`` falls.
 
 The recurrence
 --------------
@@ -101,8 +106,9 @@ that the requirements allow, and each further level adds four cycles
 against the four allowed. A tree whose root is a leaf takes no longer than
 a depth-1 tree. Across eight tiles at 900 MHz, 28 cycles give about 257
 Msamples/s. The sample interval is held in steady state within a row and
-across rows of a 256-wide group. At the row turn of a narrow group the tile
-may wait for a written-back word, as described under "Narrow groups".
+across rows. With the top's feeder the interval holds at every width,
+across rows too. Only a feeder slower than the top's, at a tile's own
+ports, can make a narrow group wait at a row turn.
 
 Arithmetic
 ----------
@@ -485,8 +491,9 @@ output registers: N at widths 1 and 2, NE at widths 2 and 3, NEE at widths
 the unit keeps two more history registers). The row feeder never reads
 column ``c`` for row ``y+1`` before the word of column ``c`` from row ``y``
 has been written back, so a narrow group waits for its words instead of
-reading stale ones. With the feeder's three-edge read latency a group one
-column wide runs at 17 cycles per sample, and with a 30-cycle feeder at 38.
+reading stale ones. With the top's feeder, whose read latency is three
+edges, a group one column wide runs at 4d + 9 cycles per sample like any
+other width.
 
 Tile schedule in detail
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -525,10 +532,9 @@ usable. Port 0 drains written-back words in slot order in every cycle
 without a read, and each drain frees its entry. The feeder's words are
 registered once inside the tile.
 
-The group ends when the last sample has been accepted, the feeder has
-delivered every word and every write-back has drained. At widths 1 and 2
-the bypass can cover the last prefetched word, which may then arrive after
-the last sample, so ``cfg_busy`` can fall a few cycles after it.
+At widths 1 and 2 the bypass can cover the last prefetched word, which may
+then arrive after the last sample, so the group can end, and ``cfg_busy``
+fall, a few cycles after its last sample.
 
 Reset
 -----
@@ -546,10 +552,10 @@ already closed. Each tile registers its ``core_rst_n`` at the pin and
 distributes it from that register.
 
 ``fab_rst_n`` is released synchronously by the SoC and is used directly by
-the fabric domain. The core domain's reset state is held for seven
-``core_clk`` edges beyond the reset, so that a core reset shorter than one
-``fab_clk`` period is still seen, and reaches the fabric domain through a
-two-register synchronizer of plain flops.
+the fabric domain. The core domain's reset state is held for 15
+``core_clk`` edges beyond the reset and reaches the fabric domain through a
+two-register synchronizer of plain flops. "AHB crossing" gives the reason
+for that length.
 
 Three rules hold for every reset:
 
@@ -570,19 +576,42 @@ AHB crossing
 
 The AHB-Lite slave sits at the west edge in the fabric domain. An access
 crosses into the core domain by a four-phase request and acknowledge
-handshake with two-flop synchronizers. The held address and data flops and
-the core side's response flops have no reset, so a reset of either side
-cannot change them while the other side is loading them. The slave holds
-``ahb_hreadyout`` low until the acknowledge returns.
+handshake with two-flop synchronizers. The slave holds
+``ahb_hreadyout`` low until the acknowledge returns. Its request stays high
+until it is acknowledged, and it raises no new request until the
+acknowledge of the last one has fallen again. The core side answers each
+rising edge of the request exactly once, and its acknowledge stays high
+until the request falls, so every handshake completes in four phases.
+
+The held address and data flops have no reset, and the slave loads them
+only as it raises the request. The core side parks its answer (the read
+data and the error bit) in flops without reset, which load only with an
+answer, before the acknowledge rises. A reset of either side therefore
+cannot change them while the other side is reading them. The flops of the
+configuration bus that carry a response west load the same way.
 
 After a fabric reset the slave waits 32 ``fab_clk`` cycles, longer than the
 longest core-side access plus both synchronizers, and then for the
 acknowledge to be low before it raises a new request. An access abandoned
-by the reset therefore finishes before the next one starts. The core side
-acts only on a request edge that it has seen since its own reset.
+by the reset therefore finishes before the next one starts.
 
 While the synchronized core reset state is asserted, every access to the
-core side, pending or new, ends with ERROR. On the core side a pipelined
+core side, pending or new, ends with ERROR, without waiting for the core
+reset to end. A request that is out at that moment stays high until the
+core side answers it. The core side knows its reset state at once, but the
+fabric side learns it two to three ``fab_clk`` edges later, so the slave
+can still raise a request after the core reset has begun or just after it
+has ended. The core side therefore performs no request edge that it sees
+while its reset state is still held to the fabric side. It answers such an
+edge with ERROR, which the slave also gives. The reset state is held for 15
+``core_clk`` edges beyond the reset, which covers the fabric side's
+synchronizer and the request's own crossing. A core reset also marks an
+unanswered request as unseen, because the bus loses its response in the
+reset, so that request is answered with ERROR after it. A request that
+was answered before the reset keeps its acknowledge until the request
+falls, and the slave takes the parked answer.
+
+On the core side a pipelined
 configuration bus, one register stage for each tile pair, carries the
 access east to the slice that owns the address. A tree or header access to
 a busy tile is answered at once with ERROR, so that one busy tile cannot

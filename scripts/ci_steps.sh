@@ -34,6 +34,7 @@ lane_checks() {
   step signoff-top-bench signoff run signoff/mrt_top.toml --only lock,design,bench,coverage --out build/signoff/ci_top_bench
   step eco-tree make eco-tree
   step signoff-top-eco-bench signoff run signoff/mrt_top_ahb_crossing.toml --only lock,design,bench,coverage --out build/signoff/ci_top_eco_bench
+  step ahb-core-reset-test make ahb-core-reset-test
 
   # the bench's check that scan_en stays low in functional runs, seen to fail
   step sim-scan-en-test make sim-scan-en-test

@@ -187,13 +187,15 @@ The test command, which `.ci/run` calls on a clean checkout:
 
 It runs three lanes side by side. One takes the model's self-tests, the
 regenerated test cases against the committed ones, the unit tests, the
-four-state reset simulation and its bad-input test, `signoff run --only
-lock,design,bench,coverage` at both levels and the bench's scan enable
-check on a bad input. One takes the mutants of both levels. The third
-takes the tile's flow through global placement with its structural checks,
-`signoff run --early` on the placed tile and on the top's synthesized
-netlist, and the floorplan and scan target check. It ends with a line
-`N passed, N failed`.
+four-state reset simulation (the top with and without its ECO) and its
+bad-input test, `signoff run --only lock,design,bench,coverage` on the
+tile, the frozen top and the top's ECO, the ECO's run `ahb_core_reset` on
+the frozen RTL, which must fail, and the bench's scan enable check on a
+bad input. One takes the mutants of the tile and of the top's ECO. The
+third takes the tile's flow through global placement with its structural
+checks, `signoff run --early` on the placed tile and on the top's
+synthesized netlist (with its ECO), and the floorplan and scan target
+check. It ends with a line `N passed, N failed`.
 
 Other targets:
 
@@ -203,7 +205,11 @@ Other targets:
 | `make sim`, `make sim-NAME` | the top-level testbench, all runs or one |
 | `make unit-wp`, `unit-tile`, `unit-top` | unit tests |
 | `make tile-synth` ... `tile-place`, `tile-stitch`, `tile-cts`, `tile-grt`, `tile-route`, `tile-final`, `tile-gds`, `tile-abstract` | the tile's flow stages |
-| `make top-synth` ... `top-gds` | the top's flow stages |
+| `make top-synth` ... `top-gds` | the top's flow stages, from the ECO's copy of the sources; `MRT_TOP_ECO=` builds the frozen top |
+| `make eco-tree` | the frozen RTL, bench, constraints and design files with the top's ECO patch applied, in `build/eco/ahb_crossing/` |
+| `make top-frozen-floorplan` | the frozen top to its floorplan in `build/mrt_top_frozen/`, the start of the ECO's `[frozen]` check |
+| `make ahb-timing` | the response timing of the AHB crossing on the ECO's RTL (`runs/ahb_timing.rst`) |
+| `make ahb-core-reset-test` | the ECO's run `ahb_core_reset` on the frozen RTL, which must fail |
 | `make layout` | both levels to GDS |
 | `make signoff` | both levels to GDS, sign-off of each, then the own checks below (hours); its steps run `SIGNOFF_PARALLEL` (3) at a time, the flow's stages with `MRT_THREADS` (12) threads, the tile's sign-off with `SIGNOFF_JOBS_mrt_tile` (3) jobs beside the top's flow and the top's with `SIGNOFF_JOBS_mrt_top` (14), and `SIGNOFF_BUILD=0` runs them on the results as they stand |
 | `make reset-x`, `reset-x-test` | four-state reset simulation of both levels, and its bad-input test |
