@@ -5,6 +5,10 @@ PYTHON ?= python3
 
 RTL_FILES := rtl/mrt_pkg.sv $(filter-out rtl/mrt_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 
+# The top's ECO (flow/flow.mk), named here for the fragments that come
+# before it
+MRT_TOP_ECO ?= ahb_crossing
+
 .PHONY: all cases model-test unit ci signoff-early signoff-quick signoff clean-build
 
 all: ci

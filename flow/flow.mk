@@ -188,12 +188,12 @@ $(TILE_VIEWS) &: $(TILE_DIR)/7_abstract.hash
 # ---------------------------------------------------------------- top
 TOP_DIR    = $(MRT_BUILD)/mrt_top
 TOP_CONFIG = $(MRT_FLOW_DIR)/mrt_top/config.mk
-TOP_SOURCES = $(if $(MRT_TOP_ECO),$(MRT_ECO_TREE),$(MRT_ROOT))
-TOP_RTL_DIR = $(TOP_SOURCES)/rtl
-TOP_RTL_FILES = $(patsubst $(MRT_RTL_DIR)/%,$(TOP_RTL_DIR)/%,$(MRT_RTL_FILES))
-TOP_SDC    = $(TOP_SOURCES)/constraints/mrt_top.sdc
+MRT_TOP_SOURCES = $(if $(MRT_TOP_ECO),$(MRT_ECO_TREE),$(MRT_ROOT))
+MRT_TOP_RTL_DIR = $(MRT_TOP_SOURCES)/rtl
+MRT_TOP_RTL_FILES = $(patsubst $(MRT_RTL_DIR)/%,$(MRT_TOP_RTL_DIR)/%,$(MRT_RTL_FILES))
+TOP_SDC    = $(MRT_TOP_SOURCES)/constraints/mrt_top.sdc
 MRT_DIR_mrt_top     = $(TOP_DIR)
-MRT_RTL_DIR_mrt_top = $(TOP_RTL_DIR)
+MRT_RTL_DIR_mrt_top = $(MRT_TOP_RTL_DIR)
 MRT_SDC_mrt_top     = $(TOP_SDC)
 TOP_ORFS   = $(TOP_DIR)/orfs/results/asap7/mrt_top/base
 TOP_VARS   = $(TOP_DIR)/orfs/objects/asap7/mrt_top/base/vars.tcl
@@ -210,7 +210,7 @@ top-global-place: $(TOP_DIR)/3_1_global_place.odb
 top-place: $(TOP_DIR)/3_place.odb
 
 $(TOP_DIR)/0_vars.hash: eco-tree FORCE
-	$(call mrt_hash,$@,$(TOP_CONFIG),$(MRT_DONT_USE) $(TOP_RTL_DIR) $(TOP_SDC) $(MRT_BUILD))
+	$(call mrt_hash,$@,$(TOP_CONFIG),$(MRT_DONT_USE) $(MRT_TOP_RTL_DIR) $(TOP_SDC) $(MRT_BUILD))
 
 $(TOP_VARS): $(TOP_DIR)/0_vars.hash
 	rm -f $(TOP_VARS)
@@ -218,7 +218,7 @@ $(TOP_VARS): $(TOP_DIR)/0_vars.hash
 
 $(TOP_DIR)/1_synth.hash: $(TOP_VARS) FORCE
 	@grep -E '$(MRT_SYNTH_VARS)' $(TOP_VARS) > $(TOP_DIR)/1_synth.vars
-	$(call mrt_hash,$@,$(TOP_RTL_FILES) $(TOP_DIR)/1_synth.vars,)
+	$(call mrt_hash,$@,$(MRT_TOP_RTL_FILES) $(TOP_DIR)/1_synth.vars,)
 
 $(TOP_DIR)/1_synth.v: $(TOP_DIR)/1_synth.hash
 	$(call mrt_orfs,mrt_top,do-yosys-canonicalize do-yosys)

@@ -20,10 +20,14 @@ lane_checks() {
   step model make model-test
   step cases bash -c 'rm -rf build/ci/cases && python3 model/gen_cases.py --output build/ci/cases && diff -r build/ci/cases tests/cases'
 
-  # unit tests
+  # the top's ECO: its copy of the sources
+  step eco-tree make eco-tree
+
+  # unit tests, the top's with and without its ECO
   step unit-wp make unit-wp
   step unit-tile make unit-tile
   step unit-top make unit-top
+  step unit-top-eco make unit-top TOP_RTL_DIR=build/eco/ahb_crossing/rtl TOP_UNIT_DIR=build/unit/top_eco
 
   # four-state reset simulation of both levels, and its bad-input test
   step reset-x make reset-x
@@ -32,7 +36,6 @@ lane_checks() {
   # sign-off: sources, testbench and, from RTL freeze on, coverage
   step signoff-tile-bench signoff run signoff/mrt_tile.toml --only lock,design,bench,coverage --out build/signoff/ci_tile_bench
   step signoff-top-bench signoff run signoff/mrt_top.toml --only lock,design,bench,coverage --out build/signoff/ci_top_bench
-  step eco-tree make eco-tree
   step signoff-top-eco-bench signoff run signoff/mrt_top_ahb_crossing.toml --only lock,design,bench,coverage --out build/signoff/ci_top_eco_bench
   step ahb-core-reset-test make ahb-core-reset-test
 

@@ -186,7 +186,8 @@ The test command, which `.ci/run` calls on a clean checkout:
     make ci
 
 It runs three lanes side by side. One takes the model's self-tests, the
-regenerated test cases against the committed ones, the unit tests, the
+regenerated test cases against the committed ones, the unit tests (the
+top's smoke test with and without its ECO), the
 four-state reset simulation (the top with and without its ECO) and its
 bad-input test, `signoff run --only lock,design,bench,coverage` on the
 tile, the frozen top and the top's ECO, the ECO's run `ahb_core_reset` on
