@@ -53,11 +53,15 @@ views_files = $(1)/$(1).gds $(1)/$(1).lef $(1)/$(1).v \
 
 VIEWS_FILES = $(foreach level,$(VIEWS_LEVELS),$(call views_files,$(level)))
 
+# Constraints of each level: the top's come with its ECO
+VIEWS_SDC_mrt_tile = $(MRT_ROOT)/constraints/mrt_tile.sdc
+VIEWS_SDC_mrt_top  = $(or $(TOP_SDC),$(MRT_ROOT)/constraints/mrt_top.sdc)
+
 # Settings of a session: $(call views_env,LEVEL,CORNER,SESSION)
 views_env = FLOW_HOME=$(FLOW_HOME) VIEWS_LEVEL=$(1) VIEWS_CORNER=$(2) VIEWS_WORK=$(VIEWS_WORK)/$(1)/$(3) \
   VIEWS_NETLIST=$(VIEWS_SIGNOFF_$(1))/layout/final.v \
   VIEWS_SPEF=$(VIEWS_SIGNOFF_$(1))/parasitics/$(VIEWS_PROCESS_$(2)).spef \
-  VIEWS_SDC=$(MRT_ROOT)/constraints/$(1).sdc \
+  VIEWS_SDC=$(VIEWS_SDC_$(1)) \
   VIEWS_TILE_LEF=$(VIEWS_TOP_TILE_VIEWS)/mrt_tile.lef VIEWS_TILE_LIB=$(VIEWS_TOP_TILE_VIEWS)/mrt_tile_$(2).lib
 
 # One OpenROAD session: $(call views_session,LEVEL,SESSION,SCRIPT,SETTINGS)
@@ -73,7 +77,7 @@ VIEWS_OUT_$(1) = $(VIEWS_DIR)/$(1)
 VIEWS_STAMP_$(1) = $(VIEWS_WORK)/$(1).inputs
 VIEWS_INPUTS_$(1) = $(VIEWS_GDS_$(1)) $(VIEWS_LEF_INPUT_$(1)) $(VIEWS_SIGNOFF_$(1))/layout/final.v \
   $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_SIGNOFF_$(1))/parasitics/$(VIEWS_PROCESS_$(corner)).spef) \
-  $(MRT_ROOT)/constraints/$(1).sdc $(VIEWS_TILE_INPUTS_$(1))
+  $(VIEWS_SDC_$(1)) $(VIEWS_TILE_INPUTS_$(1))
 
 # The stamp is rewritten only when the content of an input changes.
 $(VIEWS_WORK)/$(1).inputs: FORCE
