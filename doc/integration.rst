@@ -264,12 +264,12 @@ edge.
      - Source
    * - ``core_clk``
      - SS
-     - 935.7 to 1,029.7 ps over every register, the tiles' included
-     - flat timing of run "top 16" with the tile of run "tile 7", sign-off's
+     - 927.3 to 1,021.2 ps over every register, the tiles' included
+     - flat timing of run "top 18" with the tile of run "tile 9", sign-off's
        extracted parasitics
    * - ``core_clk``
      - FF
-     - 615.7 to 697.4 ps over every register, the tiles' included
+     - 611.5 to 695.4 ps over every register, the tiles' included
      - the same
    * - ``core_clk``
      - TT
@@ -277,9 +277,11 @@ edge.
      -
    * - ``fab_clk``
      - SS, FF
-     - mean 169.8 ps at SS and 95.4 ps at FF over its 108 port registers,
-       17.9 ps and 14.1 ps about the mean
-     - flat timing of run "top 16"
+     - mean 175.0 ps at SS and 101.1 ps at FF over its 108 port registers,
+       53.1 ps and 43.3 ps about the mean, since the ``ahb_hrdata`` flops
+       lie east of the west strip in this run (17.9 ps and 14.1 ps in run
+       "top 16")
+     - flat timing of run "top 18"
    * - ``fab_clk``
      - TT
      - from the Liberty view
@@ -287,9 +289,9 @@ edge.
 
 Figures that the table does not give come from the top's Liberty views,
 one for each corner, which ``make views`` writes to ``build/views/mrt_top/``.
-The figures above are those of run "top 16", whose post-route ECO stage
+The figures above are those of run "top 18", whose post-route ECO stage
 balanced the clock again: its spread over every ``core_clk`` register,
-94.0 ps at SS and 81.8 ps at FF, is within the 100 ps that the plan sets
+93.9 ps at SS and 83.9 ps at FF, is within the 100 ps that the plan sets
 (108.2 ps at SS on run "top 14").
 
 Port timing
@@ -430,21 +432,19 @@ estimate, to be replaced once the SoC's own SRAMs are known.
        16, added to what the view gives
      - planned figures, in the sign-off power and drop checks
    * - block power on the testbench workload
-     - 98.7 mW, the SRAMs' 38.4 mW included
-     - sign-off of run "top 16"
+     - 98.6 mW, the SRAMs' 38.4 mW included
+     - sign-off of run "top 18"
    * - static drop in the top
-     - 1.42% on VDD and 1.39% on VSS, within the 1.75% share (1.41% and
-       1.39% in run "top 14"; 1.80% and 1.77% in run "top 10" before the
-       M5 straps at 2.7 um)
-     - sign-off of run "top 16"
+     - 1.41% on VDD and 1.39% on VSS, within the 1.75% share (1.80% and
+       1.77% in run "top 10" before the M5 straps at 2.7 um)
+     - sign-off of run "top 18"
    * - hold at FF, with the SRAM clocks aimed 20 ps ahead of the flops
        that drive them by the tree, and 10 ps ahead of the earliest of
        them by the post-route balance
-     - +11.3 ps after the tree's repair (placement estimate, with the
-       flow's own margins); -1.1 ps at one row SRAM address pin after the
-       detailed route; +9.5 ps in sign-off after the post-route ECO, +4.6
-       ps on flat timing
-     - run "top 14" up to its detailed route, run "top 16" after its ECO
+     - -15.7 ps on the measuring route with the SRAM hold time at 55 ps,
+       +9.4 ps in sign-off after the post-route ECO, +5.9 ps on flat
+       timing
+     - run "top 18"
 
 A real SRAM with another hold time, delay or power changes the block's
 hold buffers, power and static drop with it.

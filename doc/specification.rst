@@ -886,8 +886,10 @@ The top's ``core_clk`` tree is built in six steps, the last after routing:
    at SS), whichever combination comes nearest. The hold repair of the
    same stage then sees the new clock.
 
-``fab_clk`` has a tree of the builder's in the west strip. At the top the
-clock nets route on M4 to M7.
+``fab_clk`` has a tree of the builder's, over the AHB slave's flops. No
+region holds them in the west strip, and in run "top 18" the placer put the
+read data flops 100 um east of it, where their branch arrives 77 ps after
+the address phase flops'. At the top the clock nets route on M4 to M7.
 
 Tile
 ~~~~
@@ -933,32 +935,34 @@ Results
      - "top 10", clock tree, placement estimate
    * - tile port register means after the post-route balance, at SS
      - the median of the eight
-     - 983.8 to 996.7 ps (970.6 to 997.2 ps on "top 14"; 993.2 to 997.9 ps
-       planned)
-     - "top 16" with "tile 7", flat timing
+     - 968.6 to 981.4 ps (983.8 to 996.7 ps on "top 16", 970.6 to 997.2 ps
+       on "top 14"; 972.4 to 990.6 ps planned)
+     - "top 18" with "tile 9", flat timing
    * - top clock slew at TT
      - 60 ps
      - 22.1 ps, no pin over (304.0 ps on 205 pins in run "top 6")
      - "top 10", sign-off
    * - top port registers about their mean at SS
      - 25 ps (sign-off's bar 55.6 ps)
-     - 18.8 ps in mode func and 30.4 ps in mode shift on flat timing (34.9
-       ps in mode func on "top 14", 57.5 ps on "top 10")
-     - "top 16" with "tile 7", flat timing
+     - 17.1 ps in mode func and 28.6 ps in mode shift on flat timing (18.8
+       and 30.4 ps on "top 16", 34.9 ps in mode func on "top 14", 57.5 ps on
+       "top 10"); 53.1 ps on ``fab_clk``
+     - "top 18" with "tile 9", flat timing
    * - every ``core_clk`` sink, flat
      - 100 ps
-     - 94.0 ps at SS, 81.8 ps at FF (108.2 ps at SS on "top 14", 140.6 ps
-       on "top 10")
-     - "top 16" with "tile 7", flat timing
+     - 93.9 ps at SS, 83.9 ps at FF (94.0 ps at SS on "top 16", 108.2 ps on
+       "top 14", 140.6 ps on "top 10")
+     - "top 18" with "tile 9", flat timing
    * - SRAM clock against its drivers, flat
      - 0 to 20 ps ahead
-     - up to 3.5 ps behind, window 37.4 ps; lane 0's row SRAM within both
-       (26.9 ps behind and 47.5 ps on "top 14")
-     - "top 16" with "tile 7", flat timing
+     - up to 4.9 ps behind, window 38.8 ps (3.5 ps and 37.4 ps on "top
+       16", 26.9 ps behind and 47.5 ps on "top 14")
+     - "top 18" with "tile 9", flat timing
 
 The tile meets its targets. The top's clock slew figure is that of run
 "top 10", the whole flow on the routed tile of run "tile 7"; the flat
-figures are those of run "top 16", which balanced the clock again after
-routing. The flat spread across the hierarchy and the port register
-spread in mode func now meet the plan; the SRAM order and window, and the
-port register spread in mode shift, are still open.
+figures are those of run "top 18", which balanced the clock again after
+routing. The flat spread across the hierarchy and the core_clk port
+register spread in mode func meet the plan; the SRAM order and window, the
+port register spread in mode shift and the fab_clk port register spread
+are still open.

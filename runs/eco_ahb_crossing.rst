@@ -103,3 +103,23 @@ Weaknesses of the tests, found while writing them:
 - The run holds resets of two and three edges. A wider sweep (resets of one
   to four edges, 3,072 placements) had no miss on the ECO RTL, and is not
   in the bench.
+
+Layout and sign-off
+-------------------
+
+The ECO is laid out as a new run of the top from the patched sources, run
+"top 18", in one ``make signoff`` with run "tile 9" (``closure.rst``). Its
+``[frozen]`` check compares the final layout with the frozen top's
+floorplan, built by ``make top-frozen-floorplan``: ports, pins, pin order
+and outline are unchanged. Sign-off in the run passed every check but the
+record (setup +21.5 ps at SS, hold +9.4 ps at FF with the SRAM hold time
+at 55 ps), which failed on the synthesized cell count: the ECO's RTL has
+17,451 cells after synthesis against the frozen RTL's 17,102. Sign-off
+again on the same layout, with the run ``ahb_core_reset`` in the bench and
+``--record``, gave SIGNOFF PASS, 30 checks. Flat timing fails 13 of 60
+figures, and stands in ``signoff/pending``.
+
+This is the project's first ECO of the design, so no earlier patch or
+metal change is left behind by the new layout. The post-route ECO stage
+(``flow/scripts/eco.tcl``) is a stage of the flow that every top run takes.
+The frozen top is still built by ``make top-gds MRT_TOP_ECO=``.

@@ -302,8 +302,29 @@ records below the table give causes and fixes.
      - 0 (router, after the ECO route)
      - 30,001 own
      - die 945.918 x 157.68 um
+   * - tile 9: the tile of one ``make signoff`` in a clone beside the specification's folder (1d49155, then df8422f), 12 threads
+     - 432ac3f
+     - GDS, views, sign-off (SIGNOFF PASS, 28 checks with the lock); the same figures as tile 7
+     - +14.5 (sign-off, SS)
+     - 0
+     - +7.9 (sign-off, FF)
+     - 0
+     - 0 (router)
+     - 50,668
+     - 6,539
+   * - top 18: the same run's top with the ECO ahb_crossing (df8422f): a one-pass measuring route, the ECO stage at a 16 ps hold margin with every net routed again
+     - 432ac3f with eco/ahb_crossing (tile 9 inside)
+     - GDS, sign-off (in the run every check but the record, which the ECO's 349 more synthesized cells moved; again at ac4cf2a with the ECO's bench run and --record: SIGNOFF PASS, 30 checks); flat timing 13 of 60 fail
+     - +21.5 (sign-off, SS)
+     - 0
+     - +9.4 (sign-off, FF); +9.4 on the flow's extraction, +5.9 on flat timing
+     - 0
+     - 0 (router, after the ECO route)
+     - 30,302 own
+     - die 945.918 x 157.68 um
 
 Records: ``tile_first_synthesis.rst`` (cell count and window depth),
 ``placement.rst`` (both levels' placement runs) and ``backend.rst`` (scan,
 clock trees, routing and the first sign-off of the tile), ``closure.rst``
-(runs "tile 7" and "top 7", by violation class) and ``window_file.rst``.
+(runs "tile 7" and "top 7", by violation class), ``window_file.rst``,
+``eco_ahb_crossing.rst`` (the ECO of run "top 18") and ``ahb_timing.rst``.

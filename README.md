@@ -16,44 +16,57 @@ AHB-Lite slave for trees and group headers. The kit is ASAP7, with
 The tile after routing (run "tile 7" in `runs/runs.rst`, on the outline
 fixed at RTL freeze): the reconstruct unit under the north edge, the window
 file in the middle with the weighted predictor around it, the walker by the
-node pins on the east edge. The routed top of run "top 16", on the same
+node pins on the east edge. The routed top of run "top 18", on the same
 outline with that tile inside, is below: the eight tiles in mirrored pairs
 with their row and node SRAMs, the feeders beside the SRAMs and the AHB
 slave in the west strip.
 
 ![Top routed: tiles (grey), row SRAMs (green), node SRAMs (blue), feeders and slices (orange), AHB slave (pink)](runs/mrt_top_routed.png)
 
-The tile is signed off on the frozen outline: run "tile 7" gives SIGNOFF
-PASS, 27 checks passing and the rest not applicable, and did so again when
-it was rebuilt from the committed files on a new machine, figure for
-figure. The top: run "top 16" is run "top 14"'s routed database through
-the post-route ECO stage of commit edcc26e, which balances the clock again
-on the extracted parasitics before its hold repair. It gives SIGNOFF PASS
-on those scripts, 29 checks passing (setup +30.8 ps at SS, hold +9.5 ps at
-FF, DRC, LVS, equivalence, gate-level simulation, static drop and mutants
-among them) and the rest not applicable.
-Run "top 14" (SIGNOFF PASS, setup +28.2 ps, hold +8.6 ps) and run "top 15"
-(SIGNOFF PASS, setup +29.8 ps, hold +9.5 ps) came before it
-(`runs/closure.rst`). The two levels were signed off in separate runs,
-not yet by one `make signoff` from a clean checkout. One such run, of
-commit c72eb5d, rebuilt the tile figure for figure as run "tile 7"
-(SIGNOFF PASS, and SIGNOFF PASS with `--release`) and the top to GDS
-(run "top 17": setup +28.6 ps and hold +0.8 ps on the flow's
-extraction, 0 router violations) with SIGNOFF PASS, 29 checks (setup
-+28.6 ps at SS, hold +12.9 ps at FF, 98.7 mW); flat timing on its results,
-run by hand, failed 15 of 60 figures, hold at FF among them, and the
-run's own flat-timing step was stopped at landing (`runs/closure.rst`). The design is not
-signed off as a whole: the own flat timing across the hierarchy fails 9
-of 60 figures on run "top 16", the SRAM clock figures in every session and
-the top's port register spread in mode shift at SS; the core clock spread
-(94.0 ps at SS against 100), the port register spread in mode func, setup
-and hold pass there. What is open stands in `signoff/pending` with its
-figure.
+The top carries one ECO, `ahb_crossing` (`runs/eco_ahb_crossing.rst`): the
+AHB crossing answers every request exactly once and performs no access
+that it has ended with ERROR around a core reset, and the SRAM hold checks
+get the derate that the constraints state. The frozen RTL in `rtl/` stays
+as it is; make applies the ECO's patch (`eco/ahb_crossing/design.patch`)
+to a copy of the sources and builds the top from it, and the top is
+signed off with the ECO's own configuration
+(`signoff/mrt_top_ahb_crossing.toml`, the same limits). The frozen top is
+still built by `make top-gds MRT_TOP_ECO=`.
+
+State, from one `make signoff` in a clone with an empty build folder
+(runs "tile 9" and "top 18", `runs/closure.rst`), 3 hours 10 minutes from
+the tile's synthesis to the end of flat timing:
+
+- The tile: SIGNOFF PASS, 28 checks (the lock among them), figure for
+  figure as run "tile 7" (setup +14.5 ps at SS, hold +7.9 ps at FF).
+- The top with the ECO: every check passed but the record in the run
+  (setup +21.5 ps at SS, hold +9.4 ps at FF, 98.63 mW, static drop 1.41%,
+  DRC, LVS, equivalence, the frozen ports, pins and outline, gate-level
+  simulation and mutants among them); the record failed on the ECO's
+  synthesized cell count (17,451 against 17,102, 2.0%). Its sign-off
+  again on the same layout at commit ac4cf2a, with the ECO's bench run
+  (16 bench items) and `--record`: SIGNOFF PASS, 30 checks, the
+  record renewed in `runs/signoff.csv`.
+- The own checks: reset-x, scan shift of both levels and the reports
+  pass; flat timing fails 13 of 60 figures (the SRAM clock figures, the
+  top's core_clk port register spread in mode shift, and the fab_clk port
+  register spread, new in this run), and stands in `signoff/pending`.
+
+Both levels reach SIGNOFF PASS. The design is not signed off as a
+whole, since flat timing fails. The tile was started by hand at commit
+1d49155 and `make signoff` at commit df8422f, on the same tile; the ECO's
+bench run came at commit 7d10830, after the run had applied the ECO's
+copy, so the run's own top sign-off used the bench without it
+(`runs/closure.rst`).
 
 ## Targets and results
 
 Figures come from the runs named. The RTL is frozen at commit 432ac3f's
-`rtl/`. Run "tile 7" is that RTL on the frozen outline, built by the
+`rtl/`; the top's ECO patches a copy of it. Runs "tile 9" and "top 18"
+are one `make signoff` of commit df8422f in a clone beside the
+specification's folder (the tile started at commit 1d49155, the same tile),
+with the ECO ahb_crossing in the top; rows that name them give the current
+design. Run "tile 7" is that RTL on the frozen outline, built by the
 scripts of commit ad63044 and signed off at commit b311740; rebuilt by the
 scripts of commit fd2e201 (unchanged for the tile) it gave the same
 figures and SIGNOFF PASS at commit f46d296. Run "top 10" was built by the
@@ -83,11 +96,11 @@ run's record, and `runs/closure.rst` the closure work by violation class.
 |---|---|---|---|---|
 | Sample interval, depth-4 trees | 28 cycles | 25 (every lane) | testbench `+test=workload` | met |
 | Interval per further level | +4 cycles | +4 (depth 6: 33, depth 8: 41) | `+test=deep` | met |
-| Bit-exact against the model | all cases | 46 groups, 11 runs pass | `make sim`, `signoff --only bench` | met |
+| Bit-exact against the model | all cases | 46 groups, 11 runs pass (12 with the ECO's run `ahb_core_reset`) | `make sim`, `signoff --only bench` | met |
 | Coverage | 90% lines and branches | met at both levels | tile 7 sign-off, top `--only coverage` in CI | met |
-| Mutants caught | 85% of 30, 70% of 20 | tile 100% and 90%, top 90% and 95% | `signoff --only mutants` | met, survivors listed |
-| Four-state reset simulation | no unknown control output | 44 tile and 391 top signals known | `make reset-x` | met |
-| Scan shift through every chain | every chain whole | 6 tile chains (tile 7, routed netlist), 53 top chains (top 16, routed netlist) | `make scan-shift-tile`, `scan-shift-top` | met |
+| Mutants caught | 85% of 30, 70% of 20 | tile 100% and 90%, top with the ECO 93% and 95% (90% and 95% on the frozen RTL) | `signoff --only mutants` | met, survivors listed |
+| Four-state reset simulation | no unknown control output | 44 tile and 391 top signals known, with and without the ECO | `make reset-x` | met |
+| Scan shift through every chain | every chain whole | 6 tile chains (tile 9, routed netlist), 53 top chains (top 18, routed netlist) | `make scan-shift-tile`, `scan-shift-top` | met |
 | Outline 6:1 | fixed at RTL freeze | tile 76.896 x 144.45 um (11,108 um2), die 945.918 x 157.68 um (149,152 um2) | tile 7 and top 10 sign-off | met |
 | Tile cells | about 26,000 (ceiling 52,000) | 50,668 routed | tile 7 | over the estimate |
 | Tile setup at SS, hold at FF | 0 | +14.5 ps, +7.9 ps | tile 7 sign-off | met |
@@ -95,71 +108,62 @@ run's record, and `runs/closure.rst` the closure work by violation class.
 | Tile electrical | Liberty | no pin over a limit (135 over slew in tile 6) | tile 7 sign-off | met |
 | Tile DRC, LVS, routing | clean | clean | tile 7 sign-off | met |
 | Tile power, static drop | 0.75% | 1.88 mW, 0.16% | tile 7 sign-off | met |
-| Tile port register spread | 25 ps (review R7) | 24.3 ps at SS (26.4 ps in tile 6); 21.7 ps inside the top on flat timing | tile 7 sign-off; flat timing of top 16 | met |
-| SLVT share | at most 25% | tile 17.55% (tile 7), top 9.5% (top 16, the flow's final report) | own report | met |
+| Tile port register spread | 25 ps (review R7) | 24.3 ps at SS (26.4 ps in tile 6); 21.7 ps inside the top on flat timing | tile 7 sign-off; flat timing of top 18 | met |
+| SLVT share | at most 25% | tile 17.5% (tile 9), top 10.3% (top 18, the flow's final report) | own report | met |
 | Window file | every flop on scan, box and slack reported | 1,138 flops, all on chains, 57.4 x 81.5 um, 577.4 ps at SS | tile 7, `runs/window_file.rst` | met |
-| Top clock tree | balanced to the tiles | tile port register means 983.8 to 996.7 ps at SS on flat timing (970.6 to 997.2 on top 14); the ECO stage planned 993.2 to 997.9 | top 16 ECO stage and flat timing | met in sign-off; spread within 100 ps on flat timing |
-| Top routing | no overflow, no violation | no overflow, 0 router violations after the detailed route and after the ECO route, sign-off routing check passes | top 16 sign-off | met |
-| Top setup in mode func | 0 | +30.8 ps at SS (+28.2 on top 14, -32.2 ps on 28 endpoints in top 13) | top 16 sign-off | met |
-| Top hold at FF | 0 | +9.5 ps (+8.6 on top 14); +9.5 ps on the flow's extraction after the ECO | top 16 sign-off | met |
-| Top electrical | Liberty | no pin over a limit (4 over slew on top 14 before its ECO) | top 16 sign-off | met |
-| Top clock slew, port skew | 60 ps at TT, 55.6 ps | 16 of 16 clock items pass (22.1 ps and 36.9 ps on top 10; later runs' figures not read out) | top 16 sign-off | met |
-| Top DRC, LVS | clean | pass (DRC on sign-off's windows; the SRAMs are black boxes) | top 16 sign-off | met |
-| Top static drop | 1.75% | 1.42% on VDD, 1.39% on VSS | top 16 sign-off | met |
-| Top placement, grid, power, parasitics, corners, equivalence, gate-level simulation | sign-off | pass, 98.7 mW | top 16 sign-off | met |
-| Flat timing (own script) | clock spread 100 ps, port spread 25 ps, SRAM window 20 ps, 0.1% unannotated | clock spread 94.0 ps at SS (81.8 at FF); top port spread 18.8 ps in mode func, 30.4 ps in mode shift at SS; tile 21.7 ps; SRAM window 37.4 ps and lead -3.5 ps; 0.0%; setup +9.2 ps, hold +4.6 ps at FF | top 16 with tile 7 | open (9 of 60 figures fail; 12 on top 14, 15 on top 15) |
+| Top clock tree | balanced to the tiles | core_clk spread 93.9 ps at SS on flat timing; the ECO stage planned the tile port registers at 972.4 to 990.6 ps | top 18 ECO stage and flat timing | met in sign-off; spread within 100 ps on flat timing |
+| Top routing | no overflow, no violation | no overflow, 0 router violations after the ECO route (pass 0 of the measuring route left 7,026, which the ECO route replaces), sign-off routing check passes | top 18 sign-off | met |
+| Top setup in mode func | 0 | +21.5 ps at SS (+30.8 on top 16 before the ECO) | top 18 sign-off | met |
+| Top hold at FF | 0 | +9.4 ps, with the SRAM hold time at 55 ps (+9.5 on top 16 at 50 ps); +9.4 ps on the flow's extraction after the ECO stage | top 18 sign-off | met |
+| Top electrical | Liberty | no pin over a limit | top 18 sign-off | met |
+| Top clock slew, port skew | 60 ps at TT, 55.6 ps | 16 of 16 clock items pass | top 18 sign-off | met |
+| Top DRC, LVS | clean | pass (DRC on sign-off's windows; the SRAMs are black boxes) | top 18 sign-off | met |
+| Top static drop | 1.75% | 1.41% on VDD, 1.39% on VSS | top 18 sign-off | met |
+| Top placement, grid, power, parasitics, corners, equivalence, gate-level simulation, frozen interface | sign-off | pass, 98.63 mW; ports, pins, pin order and outline as the frozen top's floorplan | top 18 sign-off | met |
+| Flat timing (own script) | clock spread 100 ps, port spread 25 ps, SRAM window 20 ps, 0.1% unannotated | clock spread 93.9 ps at SS (83.9 at FF); top core_clk port spread 17.1 ps in mode func, 28.6 ps in mode shift at SS; top fab_clk port spread 53.1 ps; tile 21.7 ps; SRAM window 34.2 ps and lead -4.9 ps; 0.0%; setup +0.2 ps, hold +5.9 ps at FF | top 18 with tile 9 | open (13 of 60 figures fail; 9 on top 16 before the ECO, 15 on top 17) |
 
 ## Open items
 
-- Flat timing (own script, run "top 16" with tile 7): 9 of 60 figures
-  fail. The SRAM clock pins arrive up to 3.5 ps after a flop that drives
-  them (lane 1's node SRAM), and within a window of up to 37.4 ps of their
-  drivers against 20 (lane 6's row SRAM, whose drivers spread over 33.6
-  ps); one SRAM of 16 meets both. The top's port register spread in mode
-  shift at SS is 30.4 ps against 25, worst a tile flop that is a port
-  register only through its scan path. The post-route clock balance moves
-  whole groups and is planned once on the extracted parasitics; the SRAM
-  figures need the drivers of each SRAM within 20 ps of each other, which
-  a group balance does not give, and a second measurement after the route
-  (`runs/closure.rst`, run "top 16"). Four attempts at these figures are
-  recorded (runs "top 6", "top 10", "top 14", "top 16").
+- Flat timing (own script, run "top 18" with tile 9): 13 of 60 figures
+  fail. The SRAM clock pins arrive up to 4.9 ps after a flop that drives
+  them, and within a window of up to 38.8 ps of their drivers against 20.
+  The post-route clock balance moves whole groups and is planned once on
+  the extracted parasitics; the SRAM figures need the drivers of each SRAM
+  within 20 ps of each other, which a group balance does not give, and a
+  second measurement after the route (`runs/closure.rst`). The top's
+  core_clk port register spread in mode shift at SS is 28.6 ps against 25,
+  worst a tile flop that is a port register only through its scan path.
+  New in run "top 18": the fab_clk port register spread is 53.1 ps, since
+  the placer put the 32 `ahb_hrdata` flops 100 um east of the west strip,
+  where their gated clock arrives 77 ps after the address phase flops'.
+  A placement region for the slave's flops needs a new run of the top.
+  Six attempts are recorded (runs "top 6", "top 10", "top 14", "top 16",
+  "top 17", "top 18"); run "top 16" failed 9 figures, on the frozen RTL.
 - The tile's timing views leave out its on-chip variation derate
   (`write_timing_model` does not apply `set_timing_derate`): the fast view
   holds `res_data[29]` for 100.4 ps where the tile's own derated timing
   needs 111.2 ps. Sign-off reads the views as written; the flow covers the
-  gap with its own 12 ps at the tiles' clock pins and the ECO stage's 8 ps
-  hold margin, and flat timing passes hold at FF by 4.6 ps on run "top 16"
-  (it read -2.8 ps on run "top 15", with a 5 ps margin).
+  gap with its own 12 ps at the tiles' clock pins and the ECO stage's 16 ps
+  hold margin, and flat timing passes hold at FF by 5.9 ps on run "top 18".
+- The ECO stage routes every net again after its hold repair, which it
+  judges on the measuring route's wires. The route moved the worst hold
+  endpoint by 7.2 ps in run "top 17" and by 6.6 ps in run "top 18"; the
+  16 ps margin covers that. A second hold measurement after the route,
+  with a repair of the endpoints under the margin, is not written.
 - The top's ECO route stops with DRT-1231 on one pin of an untouched net
   unless that net's wires are removed first; the pin is listed in
   `flow/mrt_top/eco_pins.txt`. A different placement may stop on another
   pin, which the stage then clears and routes again (up to four attempts
   in its 4-hour limit).
-- Issue 11 ends with one `make signoff` from a clean checkout giving
-  SIGNOFF PASS at both levels. Commit c72eb5d shortened its critical path
-  (the top's first detailed route is a measuring route, the ECO stage
-  routes every net again from the guides, 12 threads a stage, the top's
-  sign-off at 14 jobs), and one run of it from a clean checkout
-  (`runs/closure.rst`) reached the top's GDS in 4 hours 43 minutes:
-  the tile to its views in 1 hour 43, the same as run "tile 7" figure
-  for figure, with SIGNOFF PASS and SIGNOFF PASS under `--release`; the
-  top to GDS in 3 hours, then SIGNOFF PASS at 02:05 (64 minutes). With the top's sign-off (about an
-  hour) and flat timing after it, the run needs about six hours, more
-  than a session may take before it lands. The sign-off runs checked the
-  lock as N/A there, since the clone does not lie beside the
-  specification's folder; the lock check on the same limits files in the
-  working checkout passes at both levels. Release 1.0 waits for a whole
-  run.
-- With every net routed again in the ECO stage, hold after the stage came
-  out at +0.8 ps on the flow's extraction (run "top 17", `res_valid[7]`
-  into lane 7's tile), against +9.5 ps in run "top 16" and the stage's
-  8 ps margin: the hold repair is judged on the measuring route's wires,
-  which the route then replaces. A second hold measurement after the
-  route, with a repair of the endpoints under the margin, is not written.
-- `make views` ran on runs "tile 7" and "top 16" (30 files; the top's
-  timing reports give setup +30.8 ps at SS and hold +9.5 ps at FF, as
-  sign-off did), and its excerpts in `runs/` are from those runs. They
-  are not yet the release's views, which wait for the run above.
+- The tests of the ECO (`runs/eco_ahb_crossing.rst`): only the bridge's
+  mend shows at the ports, so no check depends on the slave's or the bus
+  stages' change; the longer reset hold (15 edges, 7 before) is margin that
+  RTL simulation does not see; the round-trip bound of a read is the
+  bench's own shortest idle read.
+- The top's `--release` run was not made, and release 1.0 is not named:
+  flat timing is open. `make views` ran on runs "tile 9" and "top 18" (30
+  files), and its excerpts in `runs/` are from those runs (the top: setup
+  +21.5 ps at SS and hold +9.4 ps at FF, as sign-off gave).
 
 ## Documents
 
