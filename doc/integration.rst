@@ -381,7 +381,8 @@ flops use it as a timed synchronous reset. It also forces
 ``ahb_hreadyout`` high through logic that ends at that port, which is why
 it must arrive within 500 ps of the edge. After release the slave waits
 32 ``fab_clk`` cycles before its first core-side access, so the first
-transfer takes 38 to 39 cycles.
+transfer takes 31 cycles more than the interface specification, section
+"Response timing", gives for it (38 to 39 for a register read of tile 0).
 
 Either reset may be asserted alone. The interface specification, section
 "Resets at the ports", gives what each does at the ports, including the

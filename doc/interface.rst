@@ -520,9 +520,10 @@ rides the configuration bus east. Transfers are served one at a time, in
 order. The table gives the data-phase length of each kind of transfer as
 the shortest and longest over the phases of the two clocks, at 900 and
 400 MHz. A length counts the ``fab_clk`` edges from the address phase up to
-the one at which ``ahb_hreadyout`` is high (the wait states plus one). The
-lengths were measured with the crossing quiet beforehand (``make
-ahb-timing``, ``runs/ahb_timing.rst``).
+the one at which ``ahb_hreadyout`` is high (the wait states plus one). Each
+single transfer was measured with the crossing quiet beforehand, and each
+run of back-to-back transfers started with it quiet (``make ahb-timing``,
+``runs/ahb_timing.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -541,19 +542,22 @@ ahb-timing``, ``runs/ahb_timing.rst``).
      - 8 to 11
    * - ERROR for a bad size or address
      - 2
-   * - Back-to-back transfers, address phase to address phase, tile 0
+   * - Back-to-back transfers, address phase to address phase, tile 0, from
+       the second transfer of a run on; the first takes its own row's length
      - 8 to 10
-   * - Back-to-back reads, tile 7
+   * - Back-to-back reads, tile 7, from the second transfer of a run on; the
+       first takes its own row's length
      - 11 to 12
 
 A busy tile refuses at its slice, so its ERROR still takes the round trip.
 ERROR always takes the two cycles that AMBA requires, with
 ``ahb_hreadyout`` low in the first.
 
-The first transfer after a fabric reset takes 38 to 39 cycles, since the
-slave waits 32 cycles before its first request. ``ahb_irq`` is low from the
-first ``fab_clk`` edge at which ``fab_rst_n`` is low until 32 cycles after
-release, because its synchronizer has no reset and may still hold a value
+The first transfer after a fabric reset takes 31 cycles more than the same
+transfer takes with the crossing quiet (38 to 39 for a register read of
+tile 0, 41 for one of tile 7), since the slave waits 32 cycles before its
+first request. ``ahb_irq`` is low from the first ``fab_clk`` edge at which
+``fab_rst_n`` is low until 32 cycles after release, because its synchronizer has no reset and may still hold a value
 from before the core reset.
 
 The fabric side sees the core domain in reset until 15 ``core_clk`` edges
