@@ -289,15 +289,22 @@ $(eval $(call mrt_back_stage,$(TOP_DIR),$(TOP_BACK_ENV) MRT_CLOCKS_BUILT=1 MRT_E
 # stopped after 52 minutes and the second's first pass took 31, and the
 # stage limit of 2 hours ended it, so this stage gets 4 hours.
 $(TOP_DIR)/5_3_eco.odb: private MRT_TIMEOUT = 14400
-$(eval $(call mrt_back_stage,$(TOP_DIR),$(TOP_BACK_ENV) MRT_CLOCKS_BUILT=1,6_final,5_3_eco,$(MRT_SCRIPTS)/final.tcl $(TOP_BACK_FILES)))
+# Hold measured again on the ECO route's wires and repaired where it fell
+# under the second stage's margin, with only the changed nets routed again
+# (the same script, the settings in TOP_HOLD_SETTINGS).
+TOP_HOLD_SETTINGS = $(MRT_FLOW_DIR)/mrt_top/eco_hold.tcl
+$(eval $(call mrt_back_stage,$(TOP_DIR),$(TOP_BACK_ENV) MRT_CLOCKS_BUILT=1 MRT_ECO_PINS=$(TOP_ECO_PINS) MRT_ECO_SETTINGS=$(TOP_HOLD_SETTINGS),5_4_hold,5_3_eco,$(MRT_SCRIPTS)/eco.tcl $(TOP_BACK_FILES) $(TOP_ECO_PINS) $(TOP_HOLD_SETTINGS)))
+$(TOP_DIR)/5_4_hold.odb: private MRT_TIMEOUT = 14400
+$(eval $(call mrt_back_stage,$(TOP_DIR),$(TOP_BACK_ENV) MRT_CLOCKS_BUILT=1,6_final,5_4_hold,$(MRT_SCRIPTS)/final.tcl $(TOP_BACK_FILES)))
 $(eval $(call mrt_gds,$(TOP_DIR),mrt_top,$(TOP_ORFS)))
 
-.PHONY: top-stitch top-cts top-grt top-route top-eco top-final top-gds
+.PHONY: top-stitch top-cts top-grt top-route top-eco top-hold top-final top-gds
 top-stitch: $(TOP_DIR)/3_2_scan.odb
 top-cts: $(TOP_DIR)/4_cts.odb
 top-grt: $(TOP_DIR)/5_1_grt.odb
 top-route: $(TOP_DIR)/5_2_route.odb
 top-eco: $(TOP_DIR)/5_3_eco.odb
+top-hold: $(TOP_DIR)/5_4_hold.odb
 top-final: $(TOP_DIR)/6_final.odb
 top-gds: $(TOP_DIR)/6_final.gds
 
