@@ -70,6 +70,14 @@ signoff-own-scan-shift-top: layout
 signoff-own-reports: layout
 endif
 signoff-own-flat-timing: signoff-level-mrt_tile signoff-level-mrt_top
+# The top's sign-off reads the tile's own run (its check levels, and each
+# tile copy's power), and a sign-off run empties its folder first, so the
+# top's starts once the tile's has ended. Beside a top built from scratch
+# the tile's run ends long before the top's layout; in the make signoff of
+# run "top 19", whose layout was already built, the top's sign-off started
+# while the tile's ran and failed levels and the power record (83.7 mW
+# against 98.6, the eight tiles' power missing).
+signoff-level-mrt_top: signoff-level-mrt_tile
 
 .PHONY: $(SIGNOFF_STEPS) signoff-steps
 
