@@ -164,36 +164,11 @@ odb::dbBox_create $region [expr {$centre_x - 5 * $dbu}] [expr {$centre_y - 2 * $
   [expr {$centre_x + 5 * $dbu}] [expr {$centre_y + 2 * $dbu}]
 [odb::dbGroup_create $region reset_centre] addInst $reset_reg
 
-# The AHB slave and the configuration bridge go to the west strip, by their
-# pins. In run "top 18" global placement spread them up to x = 156 um, and
-# the 32 ahb_hrdata flops, behind a fab_clk gate of their own, were clocked
-# 77 ps after the address phase flops by the west edge: the fab_clk port
-# register spread read 53.1 ps on flat timing against 25 (17.9 ps in run
-# "top 16", whose placer had kept them west). The strip holds them with
-# room to spare (about 90 um2 of cells in 30 by 157 um). This region too
-# only guides global placement.
-set ahb_region [odb::dbRegion_create $block ahb_west]
-$ahb_region setRegionType INCLUSIVE
-odb::dbBox_create $ahb_region [expr {round($margin_x * $dbu)}] [expr {round($margin_y * $dbu)}] \
-  [expr {round(($margin_x + $west_strip - 2 * $halo) * $dbu)}] [expr {round(($margin_y + $core_height) * $dbu)}]
-set ahb_group [odb::dbGroup_create $ahb_region ahb_west]
-set ahb_count 0
-foreach inst [$block getInsts] {
-  if {[regexp {^(u_ahb_slave|u_cfg_bridge)/} [$inst getName]]} {
-    $ahb_group addInst $inst
-    incr ahb_count
-  }
-}
-if {$ahb_count < 100} {
-  mrt_fail "found $ahb_count cells of u_ahb_slave and u_cfg_bridge for the west strip"
-}
-
 write_db $out/$stage.odb
 set lines [list \
   "die_um [format {%.3f %.3f} $die_width $die_height]" \
   "tile_um [format {%.3f %.3f} $tile_width $tile_height]" \
-  "pair_width_um [format %.3f $pair_width]" \
-  "ahb_west_cells $ahb_count"]
+  "pair_width_um [format %.3f $pair_width]"]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
     set box [$inst getBBox]
