@@ -322,6 +322,16 @@ records below the table give causes and fixes.
      - 0 (router, after the ECO route)
      - 30,302 own
      - die 945.918 x 157.68 um
+   * - top 19: top 18 from its floorplan on with a placement region for the AHB slave in the west strip (3dad73b), then the second hold stage 5_4_hold (c0387e8); not the state of record
+     - 432ac3f with eco/ahb_crossing (tile 9 inside)
+     - GDS, sign-off (in make signoff every check but levels and the record, which read the tile's folder while the tile's sign-off ran again; again on the same layout: SIGNOFF PASS, 31 checks); flat timing 19 of 60 fail (fab_clk port spread 8.5 ps passes; setup -5.8 ps, clock spread 115.3 ps)
+     - +11.3 (sign-off, SS)
+     - 0
+     - +14.9 (sign-off, FF); -2.2 on the flow's extraction after the ECO stage's full reroute, +14.9 after 5_4_hold, +1.7 on flat timing
+     - 0
+     - 0 (router, after both ECO routes)
+     - 30,495 own
+     - die 945.918 x 157.68 um
 
 Records: ``tile_first_synthesis.rst`` (cell count and window depth),
 ``placement.rst`` (both levels' placement runs) and ``backend.rst`` (scan,

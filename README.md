@@ -52,6 +52,13 @@ the tile's synthesis to the end of flat timing:
   top's core_clk port register spread in mode shift, and the fab_clk port
   register spread, new in this run), and stands in `signoff/pending`.
 
+- Run "top 19", an attempt on the same tile, moved the AHB slave into the
+  west strip: its fab_clk figure passed on flat timing, but 19 of 60
+  figures failed, so it is not the state of record (`runs/closure.rst`).
+  The flow kept from it the second post-route hold stage, which leaves run
+  "top 18"'s layout unchanged, and `make signoff` now starts the top's
+  sign-off after the tile's.
+
 Both levels reach SIGNOFF PASS. The design is not signed off as a
 whole, since flat timing fails. The tile was started by hand at commit
 1d49155 and `make signoff` at commit df8422f, on the same tile; the ECO's
@@ -136,9 +143,14 @@ run's record, and `runs/closure.rst` the closure work by violation class.
   New in run "top 18": the fab_clk port register spread is 53.1 ps, since
   the placer put the 32 `ahb_hrdata` flops 100 um east of the west strip,
   where their gated clock arrives 77 ps after the address phase flops'.
-  A placement region for the slave's flops needs a new run of the top.
-  Six attempts are recorded (runs "top 6", "top 10", "top 14", "top 16",
-  "top 17", "top 18"); run "top 16" failed 9 figures, on the frozen RTL.
+  Run "top 19" put the slave in the west strip by a placement region and
+  the fab_clk figure passed (8.5 ps), but the rest of its clock came out
+  worse after the post-route balance: 19 of 60 figures failed, setup
+  -5.8 ps into lane 0's tile and a clock spread of 115.3 ps among them,
+  so the region was taken out again and run "top 18" stays the state of
+  record (`runs/closure.rst`). Seven attempts are recorded (runs "top 6",
+  "top 10", "top 14", "top 16", "top 17", "top 18", "top 19"); run "top
+  16" failed 9 figures, on the frozen RTL.
 - The tile's timing views leave out its on-chip variation derate
   (`write_timing_model` does not apply `set_timing_derate`): the fast view
   holds `res_data[29]` for 100.4 ps where the tile's own derated timing
@@ -147,9 +159,14 @@ run's record, and `runs/closure.rst` the closure work by violation class.
   hold margin, and flat timing passes hold at FF by 5.9 ps on run "top 18".
 - The ECO stage routes every net again after its hold repair, which it
   judges on the measuring route's wires. The route moved the worst hold
-  endpoint by 7.2 ps in run "top 17" and by 6.6 ps in run "top 18"; the
-  16 ps margin covers that. A second hold measurement after the route,
-  with a repair of the endpoints under the margin, is not written.
+  endpoint by 7.2 ps in run "top 17", 6.6 ps in run "top 18" and 18.3 ps
+  in run "top 19", past the 16 ps margin. A second stage (`5_4_hold`)
+  now measures hold on the routed wires and repairs the endpoints under
+  8 ps, routing only the changed nets: it took run "top 19" from -2.2 to
+  +14.9 ps at FF in 36 minutes, and passes run "top 18"'s database on
+  unchanged (hold +9.4 ps). A `make signoff` of the committed flow has
+  not run end to end with it; the stage's own run on run "top 18"'s ECO
+  database is what shows that it leaves that layout as it was.
 - The top's ECO route stops with DRT-1231 on one pin of an untouched net
   unless that net's wires are removed first; the pin is listed in
   `flow/mrt_top/eco_pins.txt`. A different placement may stop on another
