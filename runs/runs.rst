@@ -304,7 +304,7 @@ records below the table give causes and fixes.
      - die 945.918 x 157.68 um
    * - tile 9: the tile of one ``make signoff`` in a clone beside the specification's folder (1d49155, then df8422f), 12 threads
      - 432ac3f
-     - GDS, views, sign-off (SIGNOFF PASS, 28 checks with the lock); the same figures as tile 7
+     - GDS, views, sign-off (SIGNOFF PASS, 28 checks with the lock; with --release at fc0e977: SIGNOFF PASS, 28 checks); the same figures as tile 7
      - +14.5 (sign-off, SS)
      - 0
      - +7.9 (sign-off, FF)
@@ -314,7 +314,7 @@ records below the table give causes and fixes.
      - 6,539
    * - top 18: the same run's top with the ECO ahb_crossing (df8422f): a one-pass measuring route, the ECO stage at a 16 ps hold margin with every net routed again
      - 432ac3f with eco/ahb_crossing (tile 9 inside)
-     - GDS, sign-off (in the run every check but the record, which the ECO's 349 more synthesized cells moved; again at ac4cf2a with the ECO's bench run and --record: SIGNOFF PASS, 30 checks); flat timing 13 of 60 fail
+     - GDS, sign-off (in the run every check but the record, which the ECO's 349 more synthesized cells moved; again at ac4cf2a with the ECO's bench run and --record: SIGNOFF PASS, 30 checks; with --release at fc0e977: SIGNOFF PASS, 31 checks); flat timing 13 of 60 fail
      - +21.5 (sign-off, SS)
      - 0
      - +9.4 (sign-off, FF); +9.4 on the flow's extraction, +5.9 on flat timing

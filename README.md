@@ -177,8 +177,11 @@ run's record, and `runs/closure.rst` the closure work by violation class.
   stages' change; the longer reset hold (15 edges, 7 before) is margin that
   RTL simulation does not see; the round-trip bound of a read is the
   bench's own shortest idle read.
-- The top's `--release` run was not made, and release 1.0 is not named:
-  flat timing is open. `make views` ran on runs "tile 9" and "top 18" (30
+- Sign-off's release bars (`signoff run ... --release`, commit fc0e977)
+  pass at both levels on the layouts of record: the tile of run "tile 9"
+  (SIGNOFF PASS, 28 checks, 12 minutes at 12 jobs) and the top of run
+  "top 18" (SIGNOFF PASS, 31 checks, 33 minutes at 12 jobs). Release 1.0
+  is not named: flat timing, the project's own check, is open. `make views` ran on runs "tile 9" and "top 18" (30
   files), and its excerpts in `runs/` are from those runs (the top: setup
   +21.5 ps at SS and hold +9.4 ps at FF, as sign-off gave).
 
