@@ -105,6 +105,10 @@ In each run of five back-to-back transfers the first spacing is the first
 transfer's own length, since it found the crossing quiet; the bench records
 it apart. The first register read of each tile after a fabric reset takes
 31 cycles more than the same read with the crossing quiet, at every tile.
+A measurement with random clock phase outside this bench gave 39 to 40
+cycles for the first read of tiles 2 and 3 after a fabric reset, where
+this sweep gives 39; the sweep has not reproduced the 40, and its ideal
+synchronizers and exact periods are the likely cause, not shown.
 
 The bench reads a few of the crossing's internal signals to wait for a
 quiet crossing, so it is tied to the ECO's RTL names. Not measured: the
